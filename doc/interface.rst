@@ -285,7 +285,7 @@ Bits not named are 0. The edge count is a 16-bit count of kept crossings that wr
 Timing-error word
 -----------------
 
-Each lane turns its samples into one signed 8-bit timing-error word per ``lane_clk`` cycle. Let ``s[k]`` be sample k of cycle n and ``s[-1]`` the last sample of cycle n - 1. Pair k (k = 0 to 15) is the pair ``s[k-1]``, ``s[k]``. Pair 0 exists only when cycle n - 1 was valid, and no pair exists in a cycle whose ``lane_valid`` is low.
+Each lane turns its samples into one signed 8-bit timing-error word per ``lane_clk`` cycle. Cycles are counted at the sample register: cycle n is the cycle in which the samples presented at the port on the previous rising edge are held in the sample register. Let ``s[k]`` be sample k of cycle n and ``s[-1]`` the last sample of cycle n - 1. Pair k (k = 0 to 15) is the pair ``s[k-1]``, ``s[k]``. Pair 0 exists only when cycle n - 1 was valid, and no pair exists in a cycle whose ``lane_valid`` is low.
 
 1. A pair crosses when ``s[k-1] >= threshold`` differs from ``s[k] >= threshold``. The first four crossing pairs, by k, are kept.
 2. For a kept pair, ``a = s[k-1] - threshold`` and ``b = s[k] - threshold``. The fraction is ``frac = min(63, floor(64 |a| / (|a| + |b|)))`` and the crossing time is ``tc = 64 k + frac``, in 1/64 of a sample from ``s[-1]``.
@@ -298,7 +298,7 @@ The loop is second order with power-of-two gains. With all arithmetic modulo 2\ 
 * the proportional term in cycle n + 6 is ``-(E(n) << kp_shift)``,
 * the phase in cycle n + 7 is ``P(n+7) = P(n+6) + F(n+6) - (E(n) << kp_shift)``.
 
-A lane reset sets ``P`` to 0, ``F`` to ``nominal_freq`` and the pipeline to no crossings. Each configuration transfer into the lane sets ``F`` to the new ``nominal_freq`` and leaves ``P`` alone. The path from the sample port to the phase register is eight ``lane_clk`` cycles, and neither it nor the loop delay depends on data, valid gaps or configuration.
+A lane reset sets ``P`` to 0, ``F`` to ``nominal_freq`` and the pipeline to no crossings. Each configuration transfer into the lane sets ``F`` to the new ``nominal_freq`` and leaves ``P`` alone. In the cycle in which a transfer lands, the new ``nominal_freq`` replaces that cycle's update of ``F``. Each field is used at its own pipeline stage, so the error words of the few cycles around a transfer in traffic can mix old and new values. The path from the sample port to the phase register is eight ``lane_clk`` cycles, and neither it nor the loop delay depends on data, valid gaps or configuration.
 
 Lock is set after 256 consecutive cycles with ``|E| < 32`` and cleared by any cycle with ``|E| >= 32``.
 
@@ -338,4 +338,4 @@ Each reset is asserted asynchronously and released synchronously behind a two-st
      - the control bits of both pass-through stages
      - ``acq_out_ctrl`` 0
 
-A reset takes effect within six rising edges of its clock after its port falls, and the logic leaves reset between the fourth and sixth rising edge after its port rises. An elastic buffer is cleared whole by either of its two resets. When either reset of a lane ends, the lane's configuration is sent to it again from the core side, and the lane runs on reset values until that transfer completes. After a core reset the command decoder drops beats up to and including the next beat with ``s_axis_tlast``, so the host sends the null packet first. A result packet cut by a core reset is not finished. A change between ``func`` and ``shift`` is made with every reset asserted.
+A reset takes effect within six rising edges of its clock after its port falls, and the logic leaves reset between the fourth and sixth rising edge after its port rises. An elastic buffer is cleared whole by either of its two resets. When either reset of a lane ends, the lane's configuration is sent to it again from the core side. After a lane reset the lane runs on reset values until that transfer completes. After a core reset alone the core copy holds reset values, and the lane keeps its previous values until the transfer of the reset values completes. After a core reset the command decoder drops beats up to and including the next beat with ``s_axis_tlast``, so the host sends the null packet first. A result packet cut by a core reset is not finished. A change between ``func`` and ``shift`` is made with every reset asserted.
