@@ -116,9 +116,9 @@ Top-level ports
      - Both 0 in ``func``, both 1 in ``shift``
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``SCAN_WIDTH`` (76)
+     - ``SCAN_WIDTH`` (88)
      - ``scan_clk``
-     - Scan chains, bits ``8N`` to ``8N+7`` in partition N, bits 64 to 75 at the top
+     - Scan chains, bits ``8N`` to ``8N+7`` in partition N, bits 64 to 87 at the top
 
 Partition N carries ``acq_in_data[64N+63:64N]`` and ``acq_in_ctrl[2N+1:2N]`` and drives the same bits of ``acq_out_data`` and ``acq_out_ctrl``. The functional clocks are asynchronous to each other. ``core_clk`` and the lane clocks come from one frequency reference, so a lane clock differs from ``core_clk`` in phase only.
 

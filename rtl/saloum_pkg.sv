@@ -38,7 +38,7 @@ package saloum_pkg;
 
   // scan
   localparam int LANE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int SCAN_WIDTH = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // command and result opcodes

@@ -1,0 +1,106 @@
+{
+  "top": "saloum_lane",
+  "files": [
+    "rtl/saloum_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/acq_stage.sv",
+    "rtl/sample_reg.sv",
+    "rtl/edge_finder.sv",
+    "rtl/crossing_timer.sv",
+    "rtl/cdr_loop.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/lane_config.sv",
+    "rtl/lane_status.sv",
+    "rtl/lag_product_row.sv",
+    "rtl/saloum_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "lane_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "acq_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "lane_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "core_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "acq_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "saloum_tb",
+    "files": [
+      "rtl/err_packer.sv",
+      "rtl/lag_shifter.sv",
+      "rtl/lag_bus.sv",
+      "rtl/cov_bank.sv",
+      "rtl/peak_finder.sv",
+      "rtl/search_ctrl.sv",
+      "rtl/cmd_decoder.sv",
+      "rtl/result_packer.sv",
+      "rtl/sram_128x64.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/saloum.sv",
+      "sim/fakeram7_128x64.sv",
+      "sim/fakeram_256x64.sv",
+      "tb/saloum_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/saloum_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/saloum_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
