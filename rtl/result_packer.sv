@@ -52,6 +52,7 @@ module result_packer
   localparam int FIFO_DEPTH = 4;
 
   // queued work
+  logic [SUM_WIDTH-1:0] cov_sum;
   logic                 done_pending;
   logic [3:0]           done_lane;
   logic [3:0]           search_lane;
@@ -211,9 +212,11 @@ module result_packer
   // data arrives three cycles after its read is issued
   assign push = landing[3];
 
+  assign cov_sum = cov_data[lane[2:0]];
+
   always_comb begin
     case (opcode)
-      OP_READ_COV:   landed_word = {{(64-SUM_WIDTH){cov_data[lane[2:0]][SUM_WIDTH-1]}}, cov_data[lane[2:0]]};
+      OP_READ_COV:   landed_word = 64'(signed'(cov_sum));
       OP_READ_BLOCK: landed_word = block_data[lane[2:0]];
       default:       landed_word = peaks_valid ? 64'(peak_data) : 64'd0;
     endcase

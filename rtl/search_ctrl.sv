@@ -109,7 +109,11 @@ module search_ctrl
             state <= CAPTURE;
             block_valid <= 1'b0;
           end else if (search_start) begin
-            state <= block_valid ? SEARCH : DONE;
+            if (block_valid) begin
+              state <= SEARCH;
+            end else begin
+              state <= DONE;
+            end
             peaks_valid <= 1'b0;
           end else if (clear_start) begin
             state <= CLEAR;

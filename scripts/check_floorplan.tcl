@@ -1,0 +1,196 @@
+source flow/common.tcl
+source flow/$::env(LEVEL).tcl
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {$value / $dbu}]]
+}
+
+# utilization
+# repair may add up to a tenth of the cell area before the outline has to grow
+set cell_area 0.0
+set partition_area 0.0
+set cells {}
+set macros {}
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getName] eq "saloum_lane"} {
+    lappend partitions $inst
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[$master isBlock]} {
+    lappend macros $inst
+    set cell_area [expr {$cell_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set region [expr {double([$die dx]) * [$die dy] - $partition_area}]
+set placed [expr {$cell_area / $region}]
+puts [format "utilization %.3f, target %.2f" $placed $utilization]
+if {$placed < $utilization - 0.01 || $placed > $utilization * 1.1} {
+  fail [format "utilization %.3f is outside %.3f to %.3f" $placed [expr {$utilization - 0.01}] [expr {$utilization * 1.1}]]
+}
+
+# scan flops
+set plain 0
+set scan 0
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    incr scan
+  } elseif {[regexp {^(DFF|ASYNC_DFF)} $name]} {
+    incr plain
+  }
+}
+puts "scan flops $scan, plain flops $plain"
+if {$plain} {
+  fail "$plain flops have no scan twin"
+}
+
+# pins
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set side east
+  foreach pattern $west_ports {
+    if {[regexp $pattern $name]} {
+      set side west
+    }
+  }
+  set edge [expr {$side eq "west" ? [$die xMin] : [$die xMax]}]
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    fail "$name has no pin"
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $pin_layers} {
+        fail "$name is on $layer, not on $pin_layers"
+      }
+      if {[$box xMin] != $edge && [$box xMax] != $edge} {
+        fail "$name is not on the $side edge ([um [$box xMin]] um)"
+      }
+      incr pin_count
+    }
+  }
+}
+puts "pins $pin_count"
+
+# macros
+# every macro is R0 with its signal pins on its west edge, and no cell sits inside its halo
+foreach inst $macros {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$inst getOrient] ne "R0"} {
+    fail "$name is [$inst getOrient], not R0"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is [$inst getPlacementStatus], not fixed"
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [$mterm getBBox]
+    if {[$box xMax] > [$master getWidth] / 2} {
+      fail "$name/[$mterm getName] is not on the west edge"
+    }
+  }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set keep [odb::Rect_create [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  foreach cell $cells {
+    if {[$keep overlaps [$cell getBBox]] && [[$cell getBBox] xMax] != [$keep xMin]} {
+      fail "[$cell getName] lies in the halo of $name"
+      break
+    }
+  }
+}
+puts "macros [llength $macros], partitions [llength $partitions]"
+
+# routing layers
+# no wire, strap or pin may use a layer above the level's own
+set top_routing [[[$block getTech] findLayer $max_layer] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      if {[[$sbox getTechLayer] getRoutingLevel] > $top_routing} {
+        incr high
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
+        incr high
+      }
+    }
+  }
+}
+if {$high} {
+  fail "$high shapes lie above $max_layer"
+}
+
+# chains
+# a chain runs from scan_in[k] through SI and QN of each flop to scan_out[k]
+set looped 0
+foreach inst $cells {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set si [[$inst findITerm SI] getNet]
+  if {$si ne "NULL" && $si eq [[$inst findITerm QN] getNet]} {
+    incr looped
+  }
+}
+if {$looped == $scan} {
+  puts "chains not stitched yet, not checked"
+} else {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set length 0
+    set end $net
+    # a chain that closes on itself is cut off by the length guard
+    while {$net ne "NULL" && $length <= [llength $cells]} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          set next [[[$iterm getInst] findITerm QN] getNet]
+          incr length
+        }
+      }
+      if {$next eq "NULL"} {
+        set end $net
+      }
+      set net $next
+    }
+    set out [$block findBTerm "scan_out\[$index\]"]
+    if {$out eq "NULL" || [$out getNet] ne $end} {
+      fail "chain $index does not end on scan_out\[$index\]"
+    }
+    puts "chain $index: $length flops"
+  }
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: pass"

@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+cases=tests/cases/checks
+scratch=${CHECKS_SCRATCH:-/var/cache/saloum-scratch/checks}
+gcd=$scratch/orfs/results/asap7/gcd/base
+work=$scratch/cases
+mkdir -p "$work"
+passed=0
+failed=0
+
+OPENROAD="openroad -threads 4 -no_init -no_splash -exit"
+STA="sta -no_splash -exit"
+
+# expect NAME pass|fail|error COMMAND... runs the command and compares its verdict
+expect() {
+  local name=$1 wanted=$2
+  shift 2
+  local log=$work/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local got=error
+  if [ $status -eq 0 ] && grep -q '^PASS' "$log"; then
+    got=pass
+  elif [ $status -eq 1 ] && grep -q '^FAIL' "$log"; then
+    got=fail
+  elif [ $status -ne 0 ] && grep -q '^ERROR' "$log"; then
+    got=error
+  elif [ $status -eq 0 ]; then
+    got="exit 0 without PASS"
+  fi
+  if [ "$got" = "$wanted" ]; then
+    passed=$((passed + 1))
+    echo "ok    $name: $wanted $(grep -h '^FIGURE' "$log" | head -n 3 | cut -d' ' -f2- | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    echo "WRONG $name: expected $wanted, got $got, last lines of $log:"
+    tail -n 8 "$log" | sed 's/^/      /'
+  fi
+}
+
+# stock sample design, built once
+if [ ! -f "$gcd/6_final.odb" ]; then
+  echo "building the stock gcd in $scratch/orfs"
+  if ! make -C "$FLOW_HOME" DESIGN_CONFIG="$FLOW_HOME/designs/asap7/gcd/config.mk" \
+       WORK_HOME="$scratch/orfs" NUM_CORES=4 > "$scratch/orfs_flow.log" 2>&1; then
+    tail -n 20 "$scratch/orfs_flow.log"
+    echo "0 passed, 1 failed: the stock gcd did not build"
+    exit 1
+  fi
+fi
+for case in hold_small hold_large slvt abstract top_column top_wide; do
+  if ! CASE=$case GCD=$gcd OUT=$work $OPENROAD $cases/build_cases.tcl > "$work/build_$case.log" 2>&1; then
+    tail -n 10 "$work/build_$case.log"
+    echo "0 passed, 1 failed: case $case did not build"
+    exit 1
+  fi
+done
+
+# clock tree and scheduled arrivals
+tree() {
+  ODB_FILE=$gcd/4_cts.odb SDC_FILE=$gcd/4_cts.sdc SCOPE=top INSERTION_LIMITS="core_clock=600" "$@"
+}
+expect tree_good pass tree env SKEW_LIMIT=80 SCHEDULE=$cases/gcd_schedule.csv $OPENROAD scripts/check_clock_tree.tcl
+expect tree_skew_limit fail tree env SKEW_LIMIT=1 $OPENROAD scripts/check_clock_tree.tcl
+expect tree_insertion_limit fail tree env SKEW_LIMIT=80 INSERTION_LIMITS="core_clock=50" $OPENROAD scripts/check_clock_tree.tcl
+expect tree_unmatched error tree env SKEW_LIMIT=80 SCHEDULE=$cases/gcd_schedule_unmatched.csv $OPENROAD scripts/check_clock_tree.tcl
+expect tree_flat pass env TOP=two_gcd NETLISTS="$cases/two_gcd.v $gcd/6_final.v" TOP_SPEF=$cases/two_gcd.spef \
+  PARTITION_SPEF=$gcd/6_final.spef PARTITION_INSTANCES="u_lane0 u_lane1" SDC_FILE=$cases/two_gcd_func.sdc \
+  SCOPE=flat SKEW_LIMIT=100 INSERTION_LIMITS="core_clock=600" $STA scripts/check_clock_tree.tcl
+expect arrivals_good pass tree env SCHEDULE=$cases/gcd_schedule.csv $OPENROAD scripts/check_scheduled_arrivals.tcl
+expect arrivals_missed fail tree env SCHEDULE=$cases/gcd_schedule_missed.csv $OPENROAD scripts/check_scheduled_arrivals.tcl
+expect arrivals_unmatched error tree env SCHEDULE=$cases/gcd_schedule_unmatched.csv $OPENROAD scripts/check_scheduled_arrivals.tcl
+
+# hold buffers, slvt share and utilization
+expect hold_small pass env ODB_FILE=$work/hold_small.odb LIMIT_PCT=8 $OPENROAD scripts/check_hold_buffers.tcl
+expect hold_large fail env ODB_FILE=$work/hold_large.odb LIMIT_PCT=8 $OPENROAD scripts/check_hold_buffers.tcl
+expect vt_stock pass env ODB_FILE=$gcd/6_final.odb $OPENROAD scripts/check_vt_share.tcl
+expect vt_half fail env ODB_FILE=$work/slvt.odb $OPENROAD scripts/check_vt_share.tcl
+expect vt_missing error env ODB_FILE= $OPENROAD scripts/check_vt_share.tcl
+expect utilization_partition fail env ODB_FILE=$gcd/6_final.odb KIND=partition $OPENROAD scripts/check_utilization.tcl
+expect utilization_top pass env ODB_FILE=$work/top_column.odb KIND=top PARTITION_MASTER=gcd $OPENROAD scripts/check_utilization.tcl
+expect utilization_channel fail env ODB_FILE=$work/top_wide.odb KIND=top PARTITION_MASTER=gcd $OPENROAD scripts/check_utilization.tcl
+expect utilization_no_partition error env ODB_FILE=$gcd/6_final.odb KIND=top PARTITION_MASTER=gcd $OPENROAD scripts/check_utilization.tcl
+
+# flat timing
+flat() {
+  TOP=two_gcd NETLISTS="$cases/two_gcd.v $gcd/6_final.v" PARTITION_INSTANCES="u_lane0 u_lane1" \
+    TOP_SPEF_SS=$cases/two_gcd.spef TOP_SPEF_FF=$cases/two_gcd.spef \
+    PARTITION_SPEF_SS=$gcd/6_final.spef PARTITION_SPEF_FF=$gcd/6_final.spef "$@"
+}
+expect flat_good pass flat env MODES="func=$cases/two_gcd_func.sdc shift=$cases/two_gcd_shift.sdc" $STA scripts/flat_timing.tcl
+expect flat_tight fail flat env MODES="func=$cases/two_gcd_tight.sdc shift=$cases/two_gcd_shift.sdc" $STA scripts/flat_timing.tcl
+expect flat_no_sdc error flat env MODES="func=$cases/none.sdc" $STA scripts/flat_timing.tcl
+
+# scan shift
+export SCAN_BUILD=$work/scan
+expect scan_good pass scripts/scan_shift_sim.sh $cases/scan_pair.v scan_pair $cases/scan_pair_chains.csv
+expect scan_report fail scripts/scan_shift_sim.sh $cases/scan_pair.v scan_pair $cases/scan_pair_chains_wrong.csv
+expect scan_broken fail scripts/scan_shift_sim.sh $cases/scan_pair_broken.v scan_pair_broken
+unset SCAN_BUILD
+
+# reset x-check, the stub's result valid has no reset
+export XCHECK_BUILD=$work/xcheck
+expect xcheck_stub fail env RTL_FILES="rtl/saloum_pkg.sv $cases/reset_stub.sv" scripts/reset_xcheck.sh
+expect xcheck_rtl pass scripts/reset_xcheck.sh
+expect xcheck_short_reset fail env RESET_NS=1 scripts/reset_xcheck.sh
+
+echo
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
