@@ -320,7 +320,7 @@ The peak of a pair (i, j) is the largest ``S_ij[l]`` over l after the search, wi
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously behind a two-stage synchronizer. Every reset must be held low for at least 16 cycles of each clock that it clears (16 ns).
+Each reset port is asynchronous. Both its edges pass a two-stage synchronizer in the clock domain that it clears, so the clock must run while the reset is asserted. Every reset must be held low for at least 16 cycles of each clock that it clears (16 ns).
 
 .. list-table::
    :header-rows: 1
@@ -338,4 +338,4 @@ Each reset is asserted asynchronously and released synchronously behind a two-st
      - the control bits of both pass-through stages
      - ``acq_out_ctrl`` 0
 
-A reset takes effect within six rising edges of its clock after its port falls, and the logic leaves reset between the fourth and sixth rising edge after its port rises. An elastic buffer is cleared whole by either of its two resets. When either reset of a lane ends, the lane's configuration is sent to it again from the core side. After a lane reset the lane runs on reset values until that transfer completes. After a core reset alone the core copy holds reset values, and the lane keeps its previous values until the transfer of the reset values completes. After a core reset the command decoder drops beats up to and including the next beat with ``s_axis_tlast``, so the host sends the null packet first. A result packet cut by a core reset is not finished. A change between ``func`` and ``shift`` is made with every reset asserted.
+A reset takes effect at the ports within six rising edges of its clock after its port falls, and the logic leaves reset between the fourth and sixth rising edge after its port rises. The far side of an elastic buffer and of the configuration and status crossings follows three or four edges of its own clock later. An elastic buffer is cleared whole by either of its two resets. When either reset of a lane ends, the lane's configuration is sent to it again from the core side. After a lane reset the lane runs on reset values until that transfer completes. After a core reset alone the core copy holds reset values, and the lane keeps its previous values until the transfer of the reset values completes. After a core reset the command decoder drops beats up to and including the next beat with ``s_axis_tlast``, so the host sends the null packet first. A result packet cut by a core reset is not finished. A change between ``func`` and ``shift`` is made with every reset asserted.

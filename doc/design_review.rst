@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by working concrete cases through it, and the fixed plan was reviewed a second time. Every finding below had a failing case that could be shown. The severity is high where silicon would give a wrong result or a limit would be missed, medium where a case would be undefined or untestable, and low where only a rule or a figure was missing. A test or run marked planned does not exist yet. Other tests exist in the testbench under the option ``test=NAME``, and their results are kept with the runs, not here.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The read side of the elastic buffer started at a synchronized occupancy of 4, which left 6 or 7 of 8 entries full. A lane clock drifting 1 to 3 ns early then overwrote an unread word before the core-side overflow flag, taken from a delayed count, could fire. That lane's peaks moved by 8 lags and nothing was flagged.
+     - high
+     - Overflow is detected on the write side and underflow on the read side, each from its own synchronized view. The read side starts at a synchronized occupancy of 2. The drift absorbed is derived in the specification, section Elastic buffer. It falls short of the ±3 ns asked for, which no eight-entry buffer with two-stage synchronizers can absorb, and this shortfall is open.
+     - ``test=drift`` (0.8 ns each way without a flag, 5 ns each way with one), and ``test=drift_review``, which drifts ±3 ns and expects no flag, so it fails as the derivation predicts
+   * - R2
+     - A lane reset alone returned the configuration of that lane to reset values while the core copy kept the programmed word. The loop then ran on the wrong threshold and gains, and no port showed it. A core reset alone gave the mirror case.
+     - high
+     - When either reset of a lane ends, the core side sends the whole configuration word again, started by the bridged reset.
+     - ``test=config_resets``, lane reset alone and core reset alone in mid-traffic with a non-default word
+   * - R3
+     - At ``LAGS_PER_PASS`` = 3 a fixed 128-bit broadcast carried operands for 16 of the 24 multiply-accumulates, and the eleventh pass produced a lag 32 that wrapped onto lag 0 of the next lane in the bank. At 1 (passes 8, 16 and 24) and at 3 (passes 2 and 10) the own and lagged reads of the single-port block buffer fell in the same cycle.
+     - high
+     - The broadcast is 64 × ``LAGS_PER_PASS`` bits, a search has ceil(32 / ``LAGS_PER_PASS``) passes, lags of 32 and above are masked to zero and not written, and the own word is read a group ahead into a next-own register.
+     - ``test=workload`` at 2. Planned: the same run and a synthesis at 1 and 3, with the cell count of each size recorded in runs/
+   * - R4
+     - A dump of one 32-bit word per cycle needed a read and a write of the single-port covariance bank in the same cycle, so every second sum was lost or needed 2,048 more flip-flops.
+     - high
+     - The partition dumps one word every second cycle, 16 × ``LAGS_PER_PASS`` cycles per pass, and the bank alternates the read and the write of its read-modify-write.
+     - ``test=workload``, which checks every sum against the model and prints the search cycles, and ``test=sums``
+   * - R5
+     - The acq reset was synchronized separately in nine places, so the stages left reset on different edges and the first beat after release had some control bits forced to 0. The core reset was split the same way.
+     - high
+     - ``core_rst_n`` and ``acq_rst_n`` are synchronized once at the top and reach both levels through the same number of registers.
+     - ``test=resets``, each reset alone in mid-traffic with the first beat and first command after release. Planned: flat timing of the distributed resets
+   * - R6
+     - With 125 µm partitions, two macro columns and a channel, the spine was 6.6 µm wide. Its flip-flops alone needed 93% of what it could hold at 52%, and the 128-bit trunk needed most of its M5 and M7 tracks.
+     - high
+     - Partitions of about 116 × 39 µm, a 12 µm spine, an 8 µm channel between the macro columns, logic in the macro pockets and the trunk on M5 and M7. Counted from the RTL, the spine is still the most crowded region of the top (specification, section Spine and channel).
+     - planned: first placement and global route of the top, with utilization per region, congestion and trunk tracks recorded in runs/
+   * - R7
+     - core_clk budgets of 330 + 250 ps reached 609 ps with the 5% late derate, over the 600 ps limit. A partition skew of 80 ps left 20 ps for the spread of the top tree, less than OCV alone on 280 ps of unshared branch.
+     - high
+     - Budgets of 310 + 230 ps (567 ps with the derate), skew of 50 ps in a partition and 50 ps at the partition pins, core offsets early only and lane offsets at most 30 ps late.
+     - planned: insertion and skew script on the routed trees at SS with derates, at both levels and flat
+   * - R8
+     - One offset served SS setup and FF hold, but an offset built from buffers is about half as large at FF. The macro input hold (55 ps with the derate) then failed by about 16 ps on 1,176 pins after the schedule had been called feasible.
+     - high
+     - Hold rows carry the FF/SS ratio of the built tree (0.5 where the offset helps hold, 1.0 where it costs hold), which keeps them difference constraints. The 25 ps arrival tolerance applies at SS.
+     - planned: feasibility run of the schedule on placed timing, and FF hold at the macro inputs on the routed layout
+   * - L1
+     - A core reset in mid-packet left the decoder inside a packet, and a following beat could be taken as a command. A result packet cut by the reset had no defined end.
+     - medium
+     - After a core reset the decoder drops beats up to the next ``s_axis_tlast``, and a cut result packet is not finished.
+     - ``test=streams``, core reset in mid-packet on each stream
+   * - L2
+     - Changing ``test_mode`` with clocks running glitches the clock muxes, which are not glitch-free, and corrupts registers in both modes.
+     - medium
+     - The mode is changed only with every reset asserted.
+     - planned: scan shift simulation through every chain, entered from ``func`` in reset
+   * - L3
+     - An offset on the phase register applies at both ends of its own path through the three-operand add, so the schedule cannot help that path.
+     - medium
+     - The three operands are reduced in carry-save form before one adder, and the path must close on its own.
+     - ``test=cdr`` for the loop latency. Planned: partition setup at SS
+   * - L4
+     - A 48-bit sum that passed its limit would wrap, and a peak could change sign with no report.
+     - medium
+     - Sums saturate and set a sticky overflow flag of their bank.
+     - planned: ``test=workload`` with one bank preloaded near the limit
+   * - L5
+     - ``acq_clk`` had no entry point or tree, so the pass-through stages in the partitions had no defined insertion.
+     - low
+     - ``acq_clk`` enters on the east edge at mid-height and is built as a top tree to the east-edge pins of the partitions.
+     - planned: insertion and skew script on the routed trees
+   * - L6
+     - A configuration write during a running transfer could change the data under the handshake, and the lane could take a mixed word.
+     - medium
+     - A write that arrives during a transfer is held until the transfer completes, and a later write replaces it.
+     - ``test=streams``, configuration writes behind a pending transfer
+   * - L7
+     - Chains ordered by clock-tree leaf cluster could not be stitched, because the chains are stitched before the tree exists.
+     - low
+     - Chains are stitched in placement order within the registers of one clock gate, which exist before the tree.
+     - planned: scan shift simulation, and the floorplan and scan check in CI
+   * - L8
+     - Top utilization taken over the top region without its channels and macros gave a figure that could not be compared with the 52% target.
+     - low
+     - Top utilization is the cells and macros of the top over the die less the partition outlines, channels included.
+     - planned: floorplan check in CI
+   * - L9
+     - The occupancy recorded with a block depends on how a synchronizer resolves, so a model that expects one exact value fails at random.
+     - low
+     - The recorded level is good to one word, and the model allows for that.
+     - ``test=drift``
+   * - L10
+     - A frequency offset between a lane clock and core_clk fills or drains the buffer steadily, which no depth absorbs.
+     - low
+     - The clocks share one frequency reference, so the buffer absorbs phase drift only, and a frequency offset shows as a flag.
+     - ``test=drift``, past the margins
+   * - L11
+     - A crossing fraction computed from samples measured from zero gives the wrong crossing time.
+     - medium
+     - The fraction a / (a − b) takes a and b from the threshold.
+     - ``test=cdr``
+   * - L12
+     - The broadcast to the farthest partition may not close in one cycle, and a stage at mid-height would give the far partitions a different latency.
+     - low
+     - None for now. A stage would change the latency of every partition control and of the model, so it is an RTL change made only on placed evidence.
+     - planned: first placement of the top, timing of the trunk
+   * - L13
+     - Without the cycle at which each reset takes effect, the rule that no port accepts a transfer in reset could not be tested to the cycle.
+     - medium
+     - The specification, section Reset timing, gives the edges at which each reset takes and leaves effect.
+     - ``test=resets`` and ``test=reset_min``
+   * - L14
+     - The only macro view is typical at 0.7 V and 25 C, so an SS path that passes with the 10% derate may still fail in silicon.
+     - medium
+     - Every macro path keeps 100 ps of setup slack at SS beyond the derate, and every macro pin is registered beside the macro.
+     - planned: SRAM slack script on the routed top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - The sample ports were to be signed off against the mean clock arrival at the registers, while each digitizer forwards ``lane_clkN`` with its samples. The real hold check runs from the clock at the port through the whole lane tree, so a failing hold of about that insertion would pass.
+     - high
+     - The sample ports are timed against ``lane_clkN`` at its pin, and the sample registers sit on an early branch to keep the hold repair small (specification, section Sample ports). This is open until the port budget and the partition constraints use pin timing for these ports.
+     - planned: FF hold on the sample ports in sign-off timing of the partition, and the hold-buffer area script
+   * - S2
+     - A lane that stopped delivering words during a capture had no defined outcome.
+     - medium
+     - A capture ends after exactly 1,024 cycles, a missing word is stored as 0, and the lane is marked invalid for the block.
+     - ``test=capture_reset``
+   * - S3
+     - The first complete command packet after every core reset was discarded, because the decoder drops beats up to the next ``s_axis_tlast``.
+     - medium
+     - The host sends the one-beat null packet (``NOP`` with ``tlast``) first after every core reset.
+     - ``test=resets`` and ``test=reset_min``, first command after release
+   * - S4
+     - The own-word and lagged-word reads collided on the single-port block buffer.
+     - high
+     - The own word is read a group ahead, in a cycle that the lagged read leaves free, into a next-own register.
+     - ``test=workload`` at 2. Planned: the same run at 1 and 3
