@@ -13,13 +13,8 @@ proc fail {message} {
   incr failures
 }
 
-proc um {value} {
-  global dbu
-  return [format %.3f [expr {$value / $dbu}]]
-}
-
 # utilization
-# repair may add up to a tenth of the cell area before the outline has to grow
+# repair may add seven points to the outline's target, and beyond that legalization starts to cost timing
 set cell_area 0.0
 set partition_area 0.0
 set cells {}
@@ -42,8 +37,8 @@ foreach inst [$block getInsts] {
 set region [expr {double([$die dx]) * [$die dy] - $partition_area}]
 set placed [expr {$cell_area / $region}]
 puts [format "utilization %.3f, target %.2f" $placed $utilization]
-if {$placed < $utilization - 0.01 || $placed > $utilization * 1.1} {
-  fail [format "utilization %.3f is outside %.3f to %.3f" $placed [expr {$utilization - 0.01}] [expr {$utilization * 1.1}]]
+if {$placed < $utilization - 0.01 || $placed > $utilization + 0.07} {
+  fail [format "utilization %.3f is outside %.2f to %.2f" $placed [expr {$utilization - 0.01}] [expr {$utilization + 0.07}]]
 }
 
 # scan flops
@@ -66,6 +61,16 @@ if {$plain} {
 set pin_count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $max_layer} {
+          fail "$name has a pin on [[$box getTechLayer] getName], not on $max_layer"
+        }
+      }
+    }
+    continue
+  }
   set side east
   foreach pattern $west_ports {
     if {[regexp $pattern $name]} {
@@ -84,7 +89,7 @@ foreach bterm [$block getBTerms] {
         fail "$name is on $layer, not on $pin_layers"
       }
       if {[$box xMin] != $edge && [$box xMax] != $edge} {
-        fail "$name is not on the $side edge ([um [$box xMin]] um)"
+        fail [format "%s is not on the %s edge (x %.3f um)" $name $side [expr {[$box xMin] / $dbu}]]
       }
       incr pin_count
     }
@@ -151,15 +156,16 @@ if {$high} {
 
 # chains
 # a chain runs from scan_in[k] through SI and QN of each flop to scan_out[k]
-set looped 0
-foreach inst $cells {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set si [[$inst findITerm SI] getNet]
-  if {$si ne "NULL" && $si eq [[$inst findITerm QN] getNet]} {
-    incr looped
+set stitched 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      incr stitched
+    }
   }
 }
-if {$looped == $scan} {
+if {!$stitched} {
   puts "chains not stitched yet, not checked"
 } else {
   foreach bterm [$block getBTerms] {

@@ -1,0 +1,37 @@
+set top saloum
+set macros {fakeram7_128x64 fakeram_256x64}
+set partition saloum_lane
+set blackboxes [list $partition]
+
+# synthesis
+set hierarchical 1
+set abc_delay 750
+
+# partition views
+set partition_build [file dirname $build]/$partition
+set partition_lef $partition_build/$partition.lef
+set partition_lib [dict create ss $partition_build/${partition}_ss.lib ff $partition_build/${partition}_ff.lib]
+
+# floorplan
+set floorplan_script flow/top_floorplan.tcl
+set utilization 0.52
+set west_ports {^lane_ ^acq_in_}
+set pin_layers {M4 M6}
+set max_layer M7
+set partition_channel_max 12.0
+set spine_width 12.0
+set macro_channel 8.0
+set macro_halo 1.08
+set macro_pin_halo 3.24
+
+# power grid
+set pdn_script flow/top_pdn.tcl
+set strap_pitch 5.4
+set m5_strap {0.12 0.072 0.300}
+set m6_strap {0.288 0.096 0.513}
+set m7_strap {0.544 0.544 1.0}
+set m7_pitch 10.8
+set memory_strap_offset 1.0
+
+# placement
+set place_density 0.60

@@ -1,0 +1,26 @@
+set top saloum_lane
+set macros {}
+set blackboxes {}
+
+# synthesis
+set hierarchical 1
+set abc_delay 750
+
+# floorplan
+set floorplan_script flow/lane_floorplan.tcl
+set utilization 0.58
+set aspect [expr {116.0 / 39.0}]
+set core_margin {0.54 0.27}
+set west_ports {^lane_ ^acq_in}
+set pin_layers {M4 M6}
+set max_layer M6
+set macro_halo 2.0
+
+# power grid
+set pdn_script flow/lane_pdn.tcl
+set strap_pitch 5.4
+set m5_strap {0.12 0.072 0.300}
+set m6_strap {0.288 0.096 0.513}
+
+# placement
+set place_density 0.68
