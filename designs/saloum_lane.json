@@ -81,7 +81,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cdr",
+      "+test=config_resets",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=drift",
+      "+test=streams",
+      "+test=capture_reset",
+      "+test=sums"
     ],
     "instance": "dut.u_lane0"
   },
