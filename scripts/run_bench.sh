@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 root=$(pwd)
 build=${BENCH_BUILD:-/var/cache/saloum-scratch/tb/bench}
 rtl=${BENCH_RTL:-$root/rtl}
-threads=${BENCH_THREADS:-8}
+threads=${BENCH_THREADS:-4}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload cdr config_resets resets reset_min drift streams capture_reset sums)

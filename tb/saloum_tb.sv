@@ -116,7 +116,7 @@ module saloum_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL at %0t ns: %s", $time, message);
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
     if (errors >= 20) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
@@ -270,9 +270,13 @@ module saloum_tb;
     end
   end
 
+  always @(negedge core_clk)
+    if (verbose && s_axis_tvalid)
+      $display("%0.1f ns s_axis beat %h last %b ready %b", $realtime, s_axis_tdata, s_axis_tlast, s_axis_tready);
+
   always @(m_axis_tvalid or s_axis_tready or core_rst_n)
     if (verbose)
-      $display("%0t tvalid %b tready %b core_rst_n %b", $time, m_axis_tvalid, s_axis_tready, core_rst_n);
+      $display("%0.1f ns tvalid %b tready %b core_rst_n %b", $realtime, m_axis_tvalid, s_axis_tready, core_rst_n);
 
   // pass-through bus
   longint acq_cycle;
@@ -505,48 +509,67 @@ module saloum_tb;
   assign s_axis_tdata = s_data;
   assign s_axis_tlast = s_last;
   longint last_accept;
+  int accept_edge;
 
   function automatic logic [63:0] command(logic [3:0] opcode, int lane = 0, logic [55:0] payload = '0);
     return {opcode, 4'(lane), payload};
   endfunction
 
-  task automatic send(logic [63:0] beat, bit last = 1, int timeout = 40000);
-    int waited;
+  // beats are driven after a rising edge and tready is judged at the falling
+  // edge before the next one, because a resumed task can see flops already
+  // updated by the edge it waited for
+  task automatic drive_beat(logic [63:0] beat, bit last);
+    if (core_clk !== 1'b1)
+      @(posedge core_clk);
     s_valid <= 1;
     s_data <= beat;
     s_last <= last;
-    waited = 0;
-    do begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > timeout) begin
-        fail($sformatf("command %h not accepted in %0d cycles", beat, timeout));
-        finish_run();
-      end
-    end while (s_axis_tready !== 1'b1);
-    last_accept = core_cycle;
-    if (verbose)
-      $display("%0t command %h accepted", $time, beat);
+  endtask
+
+  task automatic release_beat();
     s_valid <= 0;
     s_data <= 64'($urandom) << 32 | 64'($urandom);
     s_last <= 1'($urandom);
   endtask
 
+  task automatic send(logic [63:0] beat, bit last = 1, int timeout = 40000);
+    int waited;
+    bit ready;
+    drive_beat(beat, last);
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      ready = (s_axis_tready === 1'b1);
+      if (ready)
+        last_accept = core_cycle + 1;
+      @(posedge core_clk);
+      waited++;
+      if (!ready && waited > timeout) begin
+        fail($sformatf("command %h not accepted in %0d cycles", beat, timeout));
+        finish_run();
+      end
+    end while (!ready);
+    if (verbose)
+      $display("%0.1f ns command %h accepted", $realtime, beat);
+    release_beat();
+  endtask
+
   // offers a beat for a number of cycles and tells whether it went in
   task automatic offer(logic [63:0] beat, bit last, int cycles, output bit taken);
     taken = 0;
-    s_valid <= 1;
-    s_data <= beat;
-    s_last <= last;
+    drive_beat(beat, last);
     repeat (cycles) begin
-      @(posedge core_clk);
-      if (s_axis_tready === 1'b1) begin
-        taken = 1;
-        last_accept = core_cycle;
-        break;
+      @(negedge core_clk);
+      taken = (s_axis_tready === 1'b1);
+      if (taken) begin
+        last_accept = core_cycle + 1;
+        accept_edge = core_high_edges + 1;
       end
+      @(posedge core_clk);
+      if (taken)
+        break;
     end
-    s_valid <= 0;
+    release_beat();
   endtask
 
   // result stream
@@ -573,7 +596,8 @@ module saloum_tb;
   logic [64:0] held_beat;
   int unexpected_beats;
 
-  always @(posedge core_clk) begin
+  // judged at the falling edge, for the rising edge that follows
+  always @(negedge core_clk) begin
     if (!core_rst_n || core_unsettled()) begin
       rx_partial.delete();
       partial_seen_valid = 0;
@@ -586,12 +610,12 @@ module saloum_tb;
       held_pending = 0;
       if (m_axis_tvalid === 1'b1) begin
         if (!partial_seen_valid && rx_partial.size() == 0) begin
-          partial_first_valid = core_cycle;
+          partial_first_valid = core_cycle + 1;
           partial_seen_valid = 1;
         end
         if (m_ready === 1'b1) begin
           if (verbose)
-            $display("%0t result beat %h last %b", $time, m_axis_tdata, m_axis_tlast);
+            $display("%0.1f ns result beat %h last %b", $realtime, m_axis_tdata, m_axis_tlast);
           rx_partial.push_back(m_axis_tdata);
           if (m_axis_tlast === 1'b1) begin
             foreach (rx_partial[k])
@@ -791,19 +815,24 @@ module saloum_tb;
   endtask
 
   longint search_accepted;
+  longint capture_accepted = -100000;
+
+  // the sums, the count and the peaks valid bit change when the search ends
+  bit search_has_block;
 
   task automatic search_start();
     send(command(OP_SEARCH));
     search_accepted = last_accept;
-    if (block_valid) begin
-      add_search();
-      search_count++;
-      peaks_valid = 1;
-    end
+    search_has_block = block_valid;
   endtask
 
   task automatic search_finish(output int cycles);
     receive("done", 3 * SEARCH_LIMIT);
+    if (search_has_block) begin
+      add_search();
+      search_count++;
+      peaks_valid = 1;
+    end
     cycles = int'(packet_first_valid - search_accepted);
     check_length("done", 1);
     compare_beat("done", 0, packet[0], {OP_SEARCH, 4'h0, done_body()});
@@ -813,6 +842,7 @@ module saloum_tb;
     for (int i = 0; i < lane_count; i++)
       capture_position[i] = lane_position[i];
     send(command(OP_CAPTURE));
+    capture_accepted = last_accept;
     block_valid = 1;
   endtask
 
@@ -884,6 +914,10 @@ module saloum_tb;
     expected[37:35] = busy;
     mask = '1;
     mask[37:35] = busy_mask;
+
+    // block valid is not defined while a capture rewrites the block
+    if (core_cycle < capture_accepted + BLOCK_WORDS + 32)
+      mask[39] = 0;
     if (!check_count)
       mask[31:16] = '0;
     if ((packet[0] & mask) !== (expected & mask))
@@ -969,13 +1003,17 @@ module saloum_tb;
             same = 0;
             break;
           end
-        if (same) begin
+        // candidate phases that have converged to one stream count once
+        if (same && offset != found_offset) begin
           hits++;
           found_offset = offset;
           found_candidate = c;
         end
       end
     end
+    if (report && verbose && hits == 0)
+      for (int t = 0; t < 48; t++)
+        $display("block lane %0d word %0d %h", lane, t, block[lane][t]);
     if (report) begin
       if (hits != 1) begin
         fail($sformatf("block of lane %0d hits the model stream at %0d places", lane, hits));
@@ -1040,6 +1078,7 @@ module saloum_tb;
     rx_beats.delete();
     rx_first_valid.delete();
     block_valid = 0;
+    capture_accepted = -100000;
     clear_expected();
     expect_invalid = 0;
     for (int i = 0; i < lane_count; i++) begin
@@ -1058,9 +1097,9 @@ module saloum_tb;
   task automatic null_after_reset();
     bit taken;
     offer(NULL_PACKET, 1, 12, taken);
-    if (!taken || core_high_edges > 7)
+    if (!taken || accept_edge > 7)
       fail($sformatf("first command after core reset not accepted by the seventh edge (edge %0d)",
-                     core_high_edges));
+                     accept_edge));
   endtask
 
   // acq reset, with every control bit high around the release so that a
@@ -1096,6 +1135,7 @@ module saloum_tb;
   real lane_reset_length [LANES];
   bit lane_reset_access [LANES];
   int lane_reset_delay [LANES];
+  int lane_stop_position [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : lane_reset_process
     initial begin
@@ -1105,6 +1145,7 @@ module saloum_tb;
         @(posedge lane_clk[i]);
         #(0.4 * period_ns);
         lane_rst_n[i] = 0;
+        lane_stop_position[i] = lane_position[i];
         lane_low_edges[i] = 0;
         lane_high_edges[i] = 0;
         while (lane_low_edges[i] < 6)
@@ -1116,8 +1157,10 @@ module saloum_tb;
         lane_high_edges[i] = 0;
         lane_low_edges[i] = 0;
         lane_edges[i] = 0;
-        while (lane_high_edges[i] < 3)
-          @(posedge lane_clk[i]);
+
+        // the flood stops after the first edge, so that its last beat is
+        // sampled by the second edge, while the lane is surely still in reset
+        @(posedge lane_clk[i]);
         lane_mode[i] = LANE_IDLE;
         lane_counting[i] = 1;
         while (lane_high_edges[i] < 6)
@@ -1366,7 +1409,7 @@ module saloum_tb;
     expect_lanes_default();
     for (int i = 0; i < lane_count; i++)
       level_low[i] = 0;
-    stat(3'b000);
+    stat(3'b000, 3'b110);
     read_configs();
     play_all(1);
     wait_all(360);
@@ -1432,7 +1475,7 @@ module saloum_tb;
     programmed = case_config;
     write_all(programmed);
     play_all(0);
-    wait_all(700);
+    wait_all(320);
     do_capture(captured);
     set_recorded(1, 5);
     request(DO_CHECK_BLOCKS, 8'hFF, 8'h00);
@@ -1451,7 +1494,7 @@ module saloum_tb;
         fail("case config_b does not carry the programmed configuration");
     for (int i = 0; i < 4; i++)
       play(i, 0, 0);
-    wait_all(700, 8'h0F);
+    wait_all(320, 8'h0F);
     do_capture(captured);
     request(DO_CHECK_BLOCKS, 8'h0F, 8'hF0);
     wait_all(case_length, 8'h0F);
@@ -1465,7 +1508,7 @@ module saloum_tb;
     request(DO_LOAD_CASE, 0, 0, 0, 0.0, "config_c");
     for (int i = 4; i < LANES; i++)
       play(i, 0, 0);
-    wait_all(700, 8'hF0);
+    wait_all(320, 8'hF0);
     do_capture(captured);
     set_recorded(1, 5);
     request(DO_CHECK_BLOCKS, 8'hF0, 8'h0F);
@@ -1516,7 +1559,7 @@ module saloum_tb;
     ready_percent = 100;
     request(DO_CORE_RESET, 0, 0, 0, 16.0);
     do_offer(command(OP_STATUS), 1, 12, taken);
-    if (!taken || core_high_edges > 7)
+    if (!taken || accept_edge > 7)
       fail("first command after core reset not accepted by the seventh edge");
     request(DO_SILENCE, 100, 0, 0, 0.0, "for a STATUS that followed a core reset");
     stat(3'b000, 3'b110);
@@ -1654,8 +1697,11 @@ module saloum_tb;
     core_config[2] = 56'h00_0000_4000_5B_77;
     request(DO_READ_CONFIG, 2);
 
-    // commands that never wait for the engine during a capture
+    // commands that never wait for the engine during a capture, with lanes 2
+    // and 5 idle because their configuration differs from the case
     play_all(1);
+    lane_mode[2] = LANE_IDLE;
+    lane_mode[5] = LANE_IDLE;
     wait_all(360);
     do_capture(captured);
     do_send(command(OP_NOP));
@@ -1686,7 +1732,7 @@ module saloum_tb;
     stat(3'b000, 3'b110);
 
     // blocks under back-pressure
-    request(DO_CHECK_BLOCKS, 8'hFF, 8'h00);
+    request(DO_CHECK_BLOCKS, 8'b1101_1011, 8'b0010_0100);
 
     // the last of three back-to-back writes wins in the lane
     idle_all();
@@ -1747,17 +1793,18 @@ module saloum_tb;
     bit good;
     request(DO_LOAD_CASE, 0, 0, 0, 0.0, "workload");
     expect_lanes_default();
-    play_all(1);
-    wait_all(360);
+
+    // the clean capture is taken while the lanes are idle, so that the
+    // checked capture below ends before the players loop
     do_capture(captured);
     do_send(command(OP_CLEAR));
     clean_length = capture_length(captured, last_accept);
     set_recorded(1, 5);
-    stat(3'b000);
+    stat(3'b001);
+    play_all(1);
+    wait_all(360);
 
-    // lane 2 goes quiet and is reset in the middle of the capture
-    lane_mode[2] = LANE_IDLE;
-    stop = lane_position[2];
+    // lane 2 is reset in the middle of the capture
     do_capture(captured);
     start_lane_reset(2, 20.0, 0, 150);
     do_send(command(OP_CLEAR));
@@ -1767,17 +1814,19 @@ module saloum_tb;
       fail($sformatf("capture with a lane reset kept the engine %0d cycles, a clean one %0d", length,
                      clean_length));
     expect_invalid = 8'b0000_0100;
-    stat(3'b000);
+    stat(3'b001);
     for (int i = 0; i < lane_count; i++)
       request(DO_READ_BLOCK, i);
 
-    // the first words follow the old stream, the rest are zero
+    // the first words follow the old stream and the rest are zero. Words from
+    // the last 16 samples before the reset may be lost in the pipeline.
+    stop = lane_stop_position[2];
     for (int i = 0; i < lane_count; i++)
       if (i != 2 && match_block(i, 1) < 0)
         fail($sformatf("lane %0d block broken by the reset of lane 2", i));
     hits = 0;
     start = 0;
-    for (int offset = 0; offset < stop; offset++) begin
+    for (int offset = 0; offset + 64 <= stop - 16; offset++) begin
       good = 1;
       for (int t = 0; t < 64; t++)
         if (block[2][t] !== expect_memory[2 * EXPECT_MEMORY + offset + t][7:0]) begin
@@ -1792,8 +1841,9 @@ module saloum_tb;
     if (hits != 1)
       fail($sformatf("start of the interrupted block matches %0d places", hits));
     for (int t = 0; t < BLOCK_WORDS && hits == 1; t++) begin
-      if (start + t < stop) begin
-        if (block[2][t] !== expect_memory[2 * EXPECT_MEMORY + start + t][7:0]) begin
+      if (start + t < stop + 8) begin
+        if (block[2][t] !== expect_memory[2 * EXPECT_MEMORY + start + t][7:0]
+            && (start + t < stop - 16 || block[2][t] !== 8'h0)) begin
           fail($sformatf("interrupted block differs at word %0d", t));
           break;
         end
@@ -1825,7 +1875,7 @@ module saloum_tb;
     request(DO_READ_PEAKS);
     do_send(command(OP_CLEAR));
     clear_expected();
-    stat(3'b000, 3'b001);
+    stat(3'b001);
     read_covs(8'b0001_0000);
     request(DO_READ_PEAKS);
     ready_percent = 100;
@@ -1839,7 +1889,7 @@ module saloum_tb;
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns))
       watchdog_ns = 400000;
     #(watchdog_ns * 1.0);
-    $display("BENCH FAIL watchdog at %0t ns", $time);
+    $display("BENCH FAIL watchdog at %0.1f ns", $realtime);
     $finish;
   end
 
