@@ -280,7 +280,7 @@ The first beat of every result packet is a header whose bits ``[63:60]`` repeat 
      - 0
      - ``[55:0]`` the lane's configuration word
 
-Bits not named are 0. The edge count is a 16-bit count of kept crossings that wraps and restarts at a lane reset. Overflow and underflow are sticky until either reset of the lane. The buffer level is the read side's synchronized occupancy, 0 to 8.
+Bits not named are 0. Block valid is cleared when a capture starts and set when it ends, so it reads 0 during a capture. The search count rises only for a search that had a captured block, and the peaks and the search count change when the search ends. The edge count is a 16-bit count of kept crossings that wraps and restarts at a lane reset. Overflow and underflow are sticky until either reset of the lane. The buffer level is the read side's synchronized occupancy, 0 to 8.
 
 Timing-error word
 -----------------
