@@ -35,14 +35,17 @@ module cmd_decoder
   logic                 accept;
   logic                 in_packet;
   logic                 dropping;
+  logic                 peek_valid;
+  logic [3:0]           peek_opcode;
+  logic                 peek_go;
   logic                 uses_engine;
   logic                 returns_packet;
 
-  // waiting rules
+  // waiting rules, judged on the registered opcode of the beat at the port
   always_comb begin
     uses_engine = 1'b0;
     returns_packet = 1'b0;
-    case (command_opcode)
+    case (peek_opcode)
       OP_CAPTURE,
       OP_CLEAR: begin
         uses_engine = 1'b1;
@@ -63,9 +66,25 @@ module cmd_decoder
     endcase
   end
 
-  assign command_go = command_valid && !(uses_engine && engine_busy) && !(returns_packet && packet_busy);
-  assign s_axis_tready = rst_n && (!command_valid || command_go);
+  // a waiting command holds tready low with its own beat, so the first beat of a
+  // packet is registered and judged one cycle before it can be taken, which keeps
+  // s_axis_tdata out of the tready path
+  assign peek_go = peek_valid && !(uses_engine && engine_busy) && !(returns_packet && packet_busy);
+  assign s_axis_tready = rst_n && (dropping || in_packet || peek_go);
   assign accept = s_axis_tvalid && s_axis_tready;
+  assign command_go = command_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peek_valid <= 1'b0;
+    end else begin
+      peek_valid <= s_axis_tvalid && !accept && !dropping && !in_packet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    peek_opcode <= s_axis_tdata[63:60];
+  end
 
   // first beat of a packet is the command, later beats are dropped
   always_ff @(posedge clk) begin
@@ -74,9 +93,7 @@ module cmd_decoder
       in_packet <= 1'b0;
       dropping <= 1'b1;
     end else begin
-      if (command_go) begin
-        command_valid <= 1'b0;
-      end
+      command_valid <= 1'b0;
       if (accept) begin
         if (dropping) begin
           dropping <= !s_axis_tlast;
@@ -98,11 +115,11 @@ module cmd_decoder
     end
   end
 
-  // dispatch
+  // dispatch, the cycle after the beat is taken
   assign capture_start = command_go && command_opcode == OP_CAPTURE;
   assign search_start = command_go && command_opcode == OP_SEARCH;
   assign clear_start = command_go && command_opcode == OP_CLEAR;
-  assign request_valid = command_go && returns_packet && command_opcode != OP_SEARCH;
+  assign request_valid = command_go && (command_opcode == OP_STATUS || command_opcode == OP_READ_COV || command_opcode == OP_READ_PEAKS || command_opcode == OP_READ_BLOCK || command_opcode == OP_READ_CONFIG);
   assign request_opcode = command_opcode;
   assign request_lane = command_lane;
 

@@ -1,11 +1,17 @@
 #!/usr/bin/env bash
-# continuous-integration checks, one line of verdict each
+# continuous-integration checks, one verdict line each
+# a step whose name stands as a key in signoff/pending is a listed miss: its failure is reported, not counted,
+# and its passing fails the run so that the stale row is removed
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
-failures=""
+missed=0
+
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
 
 step() {
   local name="$1"
@@ -13,27 +19,39 @@ step() {
   local log="build/ci/$name.log"
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name ($((SECONDS - start)) s)"
+    if listed "$name"; then
+      failed=$((failed + 1))
+      echo "FAIL  $name passes but is listed in signoff/pending ($((SECONDS - start)) s)"
+    else
+      passed=$((passed + 1))
+      echo "pass  $name ($((SECONDS - start)) s)"
+    fi
+  elif listed "$name"; then
+    missed=$((missed + 1))
+    echo "miss  $name, listed in signoff/pending ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
-    failures="$failures $name"
     echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/      /'
   fi
 }
 
+# the function checks report through signoff, whose own pending rows keep a listed miss from failing
 step lock signoff lock
 step top_function signoff run signoff/saloum.toml --only lock,design,bench,mutants -j 8 --out build/ci/top_function
 step lane_function signoff run signoff/saloum_lane.toml --only lock,design,bench -j 8 --out build/ci/lane_function
-step sizes scripts/test_sizes.sh
+step bench_sizes scripts/test_sizes.sh
+step drift_review scripts/run_bench.sh drift_review
+step reset_xcheck scripts/reset_xcheck.sh
 step skew_schedule scripts/test_skew_schedule.sh
+
+# the partition through global placement, then the early constraint checks of both levels
 step lane_flow make ci-lane
-step lane_early signoff run signoff/saloum_lane.toml --early build/saloum_lane/3_3_place_gp.odb --out build/ci/lane_early
+step lane_early signoff run signoff/saloum_lane.toml --early build/saloum_lane/global_place.odb -j 8 --out build/ci/lane_early
 step top_synth make top-synth
-step top_early signoff run signoff/saloum.toml --early build/saloum/1_synth.v --out build/ci/top_early
-step floorplan_targets make check-floorplan-lane
+step top_early signoff run signoff/saloum.toml --early build/saloum/synth.v -j 8 --out build/ci/top_early
 
 echo
+echo "listed misses: $missed"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

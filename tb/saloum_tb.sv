@@ -515,21 +515,25 @@ module saloum_tb;
     return {opcode, 4'(lane), payload};
   endfunction
 
-  // beats are driven after a rising edge and tready is judged at the falling
-  // edge before the next one, because a resumed task can see flops already
-  // updated by the edge it waited for
+  // Beats change 1 ps after a rising edge, with blocking assignments, because
+  // under --timing a nonblocking assignment from a task resumed at an edge is
+  // committed before the design samples that edge (Verilator 5.046). tready
+  // is judged at the falling edge, since a resumed task can see flops already
+  // updated.
   task automatic drive_beat(logic [63:0] beat, bit last);
     if (core_clk !== 1'b1)
       @(posedge core_clk);
-    s_valid <= 1;
-    s_data <= beat;
-    s_last <= last;
+    #0.001;
+    s_valid = 1;
+    s_data = beat;
+    s_last = last;
   endtask
 
   task automatic release_beat();
-    s_valid <= 0;
-    s_data <= 64'($urandom) << 32 | 64'($urandom);
-    s_last <= 1'($urandom);
+    #0.001;
+    s_valid = 0;
+    s_data = 64'($urandom) << 32 | 64'($urandom);
+    s_last = 1'($urandom);
   endtask
 
   task automatic send(logic [63:0] beat, bit last = 1, int timeout = 40000);
@@ -1068,7 +1072,7 @@ module saloum_tb;
     core_rst_n = 0;
     core_low_edges = 0;
     core_high_edges = 0;
-    s_valid <= 0;
+    s_valid = 0;
     #(length_ns);
     core_rst_n = 1;
     core_high_edges = 0;
@@ -1202,11 +1206,13 @@ module saloum_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic all_resets(real length_ns);
+  // the null packet goes in during the core reset task, ahead of the waits
+  // for the lane and acq resets, which end later than the seventh core edge
+  task automatic all_resets(real length_ns, bit null_first);
     for (int i = 0; i < lane_count; i++)
       start_lane_reset(i, length_ns, 0);
     start_acq_reset(length_ns);
-    core_reset(length_ns, 0);
+    core_reset(length_ns, null_first);
     wait_acq_reset();
     wait_lane_resets();
   endtask
@@ -1294,7 +1300,7 @@ module saloum_tb;
         DO_WAIT_LANE: wait_lane_cycles(int'(request_a), int'(request_b));
         DO_LOAD_CASE: load_case(request_text);
         DO_SUM_ROUTINE: check_sum_routine(int'(request_a));
-        DO_ALL_RESETS: all_resets(request_time);
+        DO_ALL_RESETS: all_resets(request_time, request_a[0]);
         DO_NULL: null_after_reset();
         default: fail("unknown request");
       endcase
@@ -1316,8 +1322,15 @@ module saloum_tb;
     request(DO_WAIT_LANE, lane, cycles);
   endtask
 
-  task automatic stat(logic [2:0] busy, logic [2:0] busy_mask = 3'b111, bit check_count = 1);
-    request(DO_STATUS, busy, busy_mask, check_count);
+  // Busy bits and mask go through as int, because a 3-bit constant ended up
+  // in the defaulted mask argument under Verilator 5.046 (stat(3'b001)
+  // arrived as busy 0 and mask 1).
+  task automatic stat(int busy, int busy_mask = 7);
+    longint busy_bits;
+    longint mask_bits;
+    busy_bits = longint'(busy);
+    mask_bits = longint'(busy_mask);
+    request(DO_STATUS, busy_bits, mask_bits, 1);
   endtask
 
   task automatic do_capture(output longint accepted);
@@ -1481,9 +1494,10 @@ module saloum_tb;
     request(DO_CHECK_BLOCKS, 8'hFF, 8'h00);
     wait_all(case_length);
 
-    // each lane reset alone
+    // each lane reset alone, without the burst after it, because its crossings
+    // would move P and F away from the reset state that the model starts from
     for (int i = 0; i < lane_count; i++) begin
-      start_lane_reset(i, 16.0 + i, 1);
+      start_lane_reset(i, 16.0 + i, 0);
       wait_lane_resets();
       lane_wait(i, 40);
     end
@@ -1588,11 +1602,10 @@ module saloum_tb;
     write_all(words);
     do_send(command(OP_READ_CONFIG, 2));
     settle(3);
-    request(DO_ALL_RESETS, 0, 0, 0, 16.0);
+    request(DO_ALL_RESETS, 1, 0, 0, 16.0);
     idle_all();
     for (int i = 0; i < lane_count; i++)
       lane_edges[i] = 0;
-    request(DO_NULL);
     ready_percent = 100;
     settle(200);
     set_recorded(0, 0);
@@ -1650,15 +1663,21 @@ module saloum_tb;
     wait_all(300);
     do_capture(captured);
 
-    // lanes 1 and 3 fall behind, lanes 2 and 4 run ahead
-    steps = int'(inside_ns * 1000.0 / 800.0 + 0.5);
+    // lanes 1 and 3 fall behind, lanes 2 and 4 run ahead, each within 800
+    // lane cycles. The step is rounded up and the cycle count set from it, so
+    // that the drift stays at the named value (int' already rounds).
+    steps = int'($ceil(inside_ns * 1000.0 / 800.0));
     lane_drift_ps[1] = steps;
     lane_drift_ps[2] = -steps;
-    steps = int'(outside_ns * 1000.0 / 800.0 + 0.5);
+    lane_drift_cycles[1] = int'(inside_ns * 1000.0 / steps);
+    lane_drift_cycles[2] = lane_drift_cycles[1];
+    steps = int'($ceil(outside_ns * 1000.0 / 800.0));
     lane_drift_ps[3] = steps;
     lane_drift_ps[4] = -steps;
-    for (int i = 1; i <= 4; i++)
-      lane_drift_cycles[i] = 800;
+    lane_drift_cycles[3] = int'(outside_ns * 1000.0 / steps);
+    lane_drift_cycles[4] = lane_drift_cycles[3];
+    $display("drift %0d ps for %0d cycles, %0d ps for %0d cycles", lane_drift_ps[1], lane_drift_cycles[1],
+             lane_drift_ps[3], lane_drift_cycles[3]);
     request(DO_READ_CONFIG, 0);
     settle(1100);
 
