@@ -29,7 +29,7 @@ Plan review
      - At ``LAGS_PER_PASS`` = 3 a fixed 128-bit broadcast carried operands for 16 of the 24 multiply-accumulates, and the eleventh pass produced a lag 32 that wrapped onto lag 0 of the next lane in the bank. At 1 (passes 8, 16 and 24) and at 3 (passes 2 and 10) the own and lagged reads of the single-port block buffer fell in the same cycle.
      - high
      - The broadcast is 64 × ``LAGS_PER_PASS`` bits, a search has ceil(32 / ``LAGS_PER_PASS``) passes, lags of 32 and above are masked to zero and not written, and the own word is read a group ahead into a next-own register.
-     - ``test=workload`` at 2. Planned: the same run and a synthesis at 1 and 3, with the cell count of each size recorded in runs/
+     - ``test=workload``, and the size test (``scripts/test_sizes.sh``), which runs the workload search at 1, 2 and 3 against the model. Cell counts at each size are in runs/, record Cell counts by lags per pass
    * - R4
      - A dump of one 32-bit word per cycle needed a read and a write of the single-port covariance bank in the same cycle, so every second sum was lost or needed 2,048 more flip-flops.
      - high
@@ -44,7 +44,7 @@ Plan review
      - With 125 µm partitions, two macro columns and a channel, the spine was 6.6 µm wide. Its flip-flops alone needed 93% of what it could hold at 52%, and the 128-bit trunk needed most of its M5 and M7 tracks.
      - high
      - Partitions of about 116 × 39 µm, a 12 µm spine, an 8 µm channel between the macro columns, logic in the macro pockets and the trunk on M5 and M7. Counted from the RTL, the spine is still the most crowded region of the top (specification, section Spine and channel).
-     - planned: first placement and global route of the top, with utilization per region, congestion and trunk tracks recorded in runs/
+     - First placement and global route of the top (runs/, record First placement of the top level): spine 0.548, no overflow, 201 of 465 M5 tracks used across the spine
    * - R7
      - core_clk budgets of 330 + 250 ps reached 609 ps with the 5% late derate, over the 600 ps limit. A partition skew of 80 ps left 20 ps for the spread of the top tree, less than OCV alone on 280 ps of unshared branch.
      - high
@@ -114,7 +114,7 @@ Plan review
      - The broadcast to the farthest partition may not close in one cycle, and a stage at mid-height would give the far partitions a different latency.
      - low
      - None for now. A stage would change the latency of every partition control and of the model, so it is an RTL change made only on placed evidence.
-     - planned: first placement of the top, timing of the trunk
+     - First placement of the top: the broadcast reaches lane 7 with +477 ps at SS, so no stage is needed so far
    * - L13
      - Without the cycle at which each reset takes effect, the rule that no port accepts a transfer in reset could not be tested to the cycle.
      - medium
@@ -157,4 +157,4 @@ Second review
      - The own-word and lagged-word reads collided on the single-port block buffer.
      - high
      - The own word is read a group ahead, in a cycle that the lagged read leaves free, into a next-own register.
-     - ``test=workload`` at 2. Planned: the same run at 1 and 3
+     - ``test=workload``, and the size test at 1, 2 and 3, whose sums cover every pass
