@@ -13,9 +13,14 @@ SETTINGS := flow/common.tcl flow/$(LEVEL).tcl
 SDC := constraints/$(LEVEL)_func.sdc
 PREFIX := $(if $(filter saloum,$(LEVEL)),top,lane)
 PARTITION_VIEWS := $(if $(filter saloum,$(LEVEL)),$(addprefix build/saloum_lane/saloum_lane,.lef _ss.lib _ff.lib))
+PARTITION_GDS := $(if $(filter saloum,$(LEVEL)),build/saloum_lane/final.gds)
+MACRO_LEFS := $(if $(filter saloum,$(LEVEL)),$(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef build/saloum_lane/saloum_lane.lef)
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+ROUTE_THREADS := 8
 KIT_LIBS := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_*_nldm_*.lib*))
 
-.PHONY: lane-% top-% kit synth partition floorplan pdn global_place detail_place abstract image check ci-lane clean
+.PHONY: lane-% top-% kit synth partition floorplan pdn global_place detail_place scan cts global_route detail_route finish gds views abstract all image check ci-lane signoff clean
 
 lane-%:
 	$(MAKE) LEVEL=saloum_lane BUILD=build/saloum_lane $*
@@ -63,10 +68,34 @@ global_place: pdn
 detail_place: global_place
 	$(call stage,detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/detail_place.tcl)
 
-abstract: detail_place
-	$(call stage,$(LEVEL)_ss.lib,$(BUILD)/detail_place.odb flow/abstract.tcl $(SETTINGS) $(SDC),CORNER=ss $(OPENROAD) flow/abstract.tcl)
-	$(call stage,$(LEVEL)_ff.lib,$(BUILD)/detail_place.odb flow/abstract.tcl $(SETTINGS) $(SDC),CORNER=ff $(OPENROAD) flow/abstract.tcl)
-	$(call stage,$(LEVEL)_tt.lib,$(BUILD)/detail_place.odb flow/abstract.tcl $(SETTINGS) $(SDC),CORNER=tt $(OPENROAD) flow/abstract.tcl)
+scan: detail_place
+	$(call stage,scan.odb,$(BUILD)/detail_place.odb flow/scan.tcl $(SETTINGS),$(OPENROAD) flow/scan.tcl)
+
+cts: scan
+	$(call stage,cts.odb,$(BUILD)/scan.odb flow/cts.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/cts.tcl)
+
+global_route: cts
+	$(call stage,global_route.odb,$(BUILD)/cts.odb flow/global_route.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_route.tcl)
+
+# detailed routing alone runs on 8 threads
+detail_route: global_route
+	$(call stage,detail_route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl $(SETTINGS),openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl)
+
+finish: detail_route
+	$(call stage,final.odb,$(BUILD)/detail_route.odb flow/finish.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/finish.tcl)
+
+gds: finish
+	$(call stage,final.gds,$(BUILD)/final.def flow/gds.py $(PARTITION_GDS),klayout -zz -r flow/gds.py -rd top=$(LEVEL) -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds -rd lefs="$(LEFS)" -rd streams="$(CELL_GDS) $(PARTITION_GDS)" -rd black_boxes="fakeram.*")
+
+views: finish
+	$(call stage,$(LEVEL)_ss.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=ss $(OPENROAD) flow/views.tcl)
+	$(call stage,$(LEVEL)_ff.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=ff $(OPENROAD) flow/views.tcl)
+	$(call stage,$(LEVEL)_tt.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=tt $(OPENROAD) flow/views.tcl)
+
+# the top reads the routed partition's views
+abstract: views
+
+all: gds views
 
 image: detail_place
 	$(call stage,detail_place.png,$(BUILD)/detail_place.def flow/image.py,python3 flow/image.py $(BUILD)/detail_place.def $(BUILD)/detail_place.png)
@@ -77,6 +106,38 @@ check: detail_place
 ci-lane:
 	$(MAKE) LEVEL=saloum_lane BUILD=build/saloum_lane global_place
 	LEVEL=saloum_lane ODB=build/saloum_lane/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# every level from a clean checkout to GDS, then sign-off and the project's own checks
+# a failed check is noted and the rest still run, and the target fails at the end if any did
+LANE := build/saloum_lane
+TOP := build/saloum
+FAILURES := build/signoff_failures.txt
+
+define check
+	@$(2) || echo "$(1)" >> $(FAILURES)
+endef
+
+signoff:
+	@rm -f $(FAILURES)
+	$(MAKE) LEVEL=saloum_lane BUILD=$(LANE) all
+	$(MAKE) LEVEL=saloum BUILD=$(TOP) all
+	$(call check,signoff saloum_lane,signoff run signoff/saloum_lane.toml)
+	$(call check,signoff saloum,signoff run signoff/saloum.toml)
+	$(call check,hold buffers saloum_lane,ODB_FILE=$(LANE)/final.odb LIMIT_PCT=8 $(OPENROAD) scripts/check_hold_buffers.tcl)
+	$(call check,hold buffers saloum,ODB_FILE=$(TOP)/final.odb LIMIT_PCT=10 $(OPENROAD) scripts/check_hold_buffers.tcl)
+	$(call check,utilization saloum_lane,ODB_FILE=$(LANE)/final.odb KIND=partition $(OPENROAD) scripts/check_utilization.tcl)
+	$(call check,utilization saloum,ODB_FILE=$(TOP)/final.odb KIND=top $(OPENROAD) scripts/check_utilization.tcl)
+	$(call check,slvt saloum_lane,ODB_FILE=$(LANE)/final.odb $(OPENROAD) scripts/check_vt_share.tcl)
+	$(call check,slvt saloum,ODB_FILE=$(TOP)/final.odb $(OPENROAD) scripts/check_vt_share.tcl)
+	$(call check,clock tree saloum_lane,ODB_FILE=$(LANE)/final.odb SDC_FILE=constraints/saloum_lane_func.sdc SCOPE=top SPEF=$(LANE)/final.spef SKEW_LIMIT=80 INSERTION_LIMITS="core_clk=600 lane_clk*=350" $(OPENROAD) scripts/check_clock_tree.tcl)
+	$(call check,clock tree saloum,ODB_FILE=$(TOP)/final.odb SDC_FILE=constraints/saloum_func.sdc SCOPE=top SPEF=$(TOP)/final.spef SKEW_LIMIT=100 INSERTION_LIMITS="core_clk=600 lane_clk*=350" $(OPENROAD) scripts/check_clock_tree.tcl)
+	$(call check,floorplan saloum_lane,BUILD=$(LANE) LEVEL=saloum_lane ODB=$(LANE)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call check,floorplan saloum,BUILD=$(TOP) LEVEL=saloum ODB=$(TOP)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call check,flat timing,TOP=saloum NETLISTS="$(TOP)/final.v $(LANE)/final.v" MODES="func=constraints/saloum_func.sdc shift=constraints/saloum_shift.sdc" TOP_SPEF_SS=$(TOP)/final.spef TOP_SPEF_FF=$(TOP)/final.spef PARTITION_SPEF_SS=$(LANE)/final.spef PARTITION_SPEF_FF=$(LANE)/final.spef sta -exit scripts/flat_timing.tcl)
+	$(call check,scan shift saloum_lane,SCAN_BUILD=$(LANE)/scan_shift scripts/scan_shift_sim.sh $(LANE)/final.v saloum_lane $(LANE)/scan_chains.csv)
+	$(call check,scan shift saloum,SCAN_BUILD=$(TOP)/scan_shift scripts/scan_shift_sim.sh $(TOP)/final.v saloum $(TOP)/scan_chains.csv)
+	$(call check,reset x-check,scripts/reset_xcheck.sh)
+	@if [ -s $(FAILURES) ]; then echo "failed:"; cat $(FAILURES); exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

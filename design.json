@@ -157,7 +157,8 @@
       "+test=drift",
       "+test=streams",
       "+test=capture_reset",
-      "+test=sums"
+      "+test=sums",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,3 +79,23 @@ set_input_delay -clock acq_clk 0 [get_ports acq_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n acq_rst_n}]
 # the synchronizers absorb any hold miss of the asynchronous resets
 set_false_path -hold -from [get_ports {core_rst_n acq_rst_n}]
+
+# scan outputs
+# scan_out carries no functional data while scan_en is low, and the shift mode times every chain end, so func leaves these ports untimed
+set_output_delay -clock core_clk 0 [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# scan_out of the partitions, each bit against the clock of its chain
+# each partition's chains 0 to 2 are lane_clk, 3 to 6 core_clk and 7 acq_clk, and pass straight to bits 8N to 8N+7
+foreach lane $lanes {
+  set base [expr {8 * $lane}]
+  set lane_bits [get_ports [lmap bit {0 1 2} {format "scan_out\[%d\]" [expr {$base + $bit}]}]]
+  set core_bits [get_ports [lmap bit {3 4 5 6} {format "scan_out\[%d\]" [expr {$base + $bit}]}]]
+  set acq_bits [get_ports [format "scan_out\[%d\]" [expr {$base + 7}]]]
+  set_output_delay {*}[at_mean_arrival lane_clk$lane] -max 0 $lane_bits
+  set_output_delay {*}[at_mean_arrival lane_clk$lane] -min 0 $lane_bits
+  set_output_delay {*}$core -max 0 $core_bits
+  set_output_delay {*}$core -min 0 $core_bits
+  set_output_delay {*}$acq -max 0 $acq_bits
+  set_output_delay {*}$acq -min 0 $acq_bits
+}

@@ -89,7 +89,8 @@
       "+test=drift",
       "+test=streams",
       "+test=capture_reset",
-      "+test=sums"
+      "+test=sums",
+      "+test=lanes"
     ],
     "instance": "dut.u_lane0"
   },

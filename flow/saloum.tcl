@@ -10,7 +10,7 @@ set abc_delay 750
 # partition views
 set partition_build [file dirname $build]/$partition
 set partition_lef $partition_build/$partition.lef
-set partition_lib [dict create ss $partition_build/${partition}_ss.lib ff $partition_build/${partition}_ff.lib]
+set partition_lib [dict create ss $partition_build/${partition}_ss.lib ff $partition_build/${partition}_ff.lib tt $partition_build/${partition}_tt.lib]
 
 # floorplan
 set floorplan_script flow/top_floorplan.tcl
@@ -35,3 +35,27 @@ set memory_strap_offset 1.0
 
 # placement
 set place_density 0.60
+
+# scan
+# bits 0 to 63 belong to the partitions' own chains
+set scan_domains {core_clk acq_clk}
+set scan_bits {}
+for {set bit 64} {$bit < 88} {incr bit} {
+  lappend scan_bits $bit
+}
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set hold_margin 6
+set hold_buffer_percent 20
+
+# routing
+set layer_adjustment 0.25
+set route_threads 8
+# a gap takes fill of its neighbours' implant, so every flavour is offered
+set fill_cells {}
+foreach flavour $flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -24,3 +24,23 @@ set m6_strap {0.288 0.096 0.513}
 
 # placement
 set place_density 0.68
+
+# scan
+set scan_domains {lane_clk core_clk acq_clk}
+set scan_bits {0 1 2 3 4 5 6 7}
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set hold_margin 6
+set hold_buffer_percent 20
+
+# routing
+set layer_adjustment 0.25
+set route_threads 8
+# a gap takes fill of its neighbours' implant, so every flavour is offered
+set fill_cells {}
+foreach flavour $flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -3,3 +3,8 @@ saloum_lane_place_1,saloum_lane,detail_place,-164.1,-9080.1,,,,4736.5
 saloum_lane_place_2,saloum_lane,detail_place,-43.0,-1116.5,,0,,4920.5
 saloum_lane_place_3,saloum_lane,detail_place,-30.5,-234.9,,,,4999.7
 saloum_place_1,saloum,detail_place,35.3,0.0,,0,,
+saloum_lane_cts_1,saloum_lane,cts,-55.2,-480.5,-72.0,,,4999.7
+saloum_lane_cts_2,saloum_lane,cts,-57.1,-667.9,0.6,,,4999.7
+saloum_lane_route_1,saloum_lane,global_route,-83.6,-1200.6,6.0,0,,4999.7
+saloum_lane_route_2,saloum_lane,final,-60.1,-630.7,1.6,0,0,4999.7
+saloum_lane_route_3,saloum_lane,global_route,-91.2,-1627.0,4.5,0,,4999.7

@@ -346,6 +346,7 @@ module saloum_tb;
   int case_candidates [LANES];
   logic [55:0] case_config [LANES];
   string case_name;
+  int case_rotation;
 
   int lane_mode [LANES];
   int lane_position [LANES];
@@ -433,17 +434,21 @@ module saloum_tb;
     end
   end
 
+  // lane i plays the case's lane i + case_rotation, with its configuration
   task automatic load_case(string name);
     string folder;
+    int source;
     folder = {"tests/cases/", name, "/"};
     case_name = name;
     $readmemh({folder, "info.hex"}, case_info);
     case_length = int'(case_info[0]);
     for (int i = 0; i < lane_count; i++) begin
-      case_config[i] = case_info[1 + i][55:0];
-      case_candidates[i] = int'(case_info[9 + i]);
-      $readmemh($sformatf("%slane%0d.hex", folder, i), lane_memory, i * LANE_MEMORY, i * LANE_MEMORY + case_length - 1);
-      $readmemh($sformatf("%sexpect%0d.hex", folder, i), expect_memory, i * EXPECT_MEMORY,
+      source = (i + case_rotation) % LANES;
+      case_config[i] = case_info[1 + source][55:0];
+      case_candidates[i] = int'(case_info[9 + source]);
+      $readmemh($sformatf("%slane%0d.hex", folder, source), lane_memory, i * LANE_MEMORY,
+                i * LANE_MEMORY + case_length - 1);
+      $readmemh($sformatf("%sexpect%0d.hex", folder, source), expect_memory, i * EXPECT_MEMORY,
                 i * EXPECT_MEMORY + case_candidates[i] * case_length - 1);
     end
     if (case_length < 1200 || case_length > LANE_MEMORY)
@@ -1903,6 +1908,53 @@ module saloum_tb;
     request(DO_READ_PEAKS);
   endtask
 
+  // The cdr case is moved by four lanes so that every lane also runs a
+  // ui_step other than 0x4000, since at 0x4000 a crossing placed four samples
+  // off is a whole UI and leaves the error word unchanged.
+  task automatic test_lanes();
+    longint captured;
+    int cycles;
+    logic [55:0] words [LANES];
+    logic signed [7:0] captured_block [LANES][BLOCK_WORDS];
+    case_rotation = 4;
+    request(DO_LOAD_CASE, 0, 0, 0, 0.0, "cdr");
+    expect_lanes_default();
+    words = case_config;
+    write_all(words);
+    read_configs();
+    play_all(1);
+    wait_all(200);
+    do_capture(captured);
+
+    // status of every lane in traffic
+    for (int n = 0; n < 12; n++) begin
+      stat(3'b000, 3'b011);
+      settle(9 + 5 * n);
+    end
+
+    set_recorded(1, 5);
+    request(DO_CHECK_BLOCKS, 8'hFF, 8'h00);
+    captured_block = block;
+    do_search(cycles);
+    read_covs();
+    request(DO_READ_PEAKS);
+
+    // blocks unchanged since their capture, with the lanes still running
+    for (int i = 0; i < lane_count; i++) begin
+      request(DO_READ_BLOCK, i);
+      for (int t = 0; t < word_count; t++)
+        if (block[i][t] !== captured_block[i][t]) begin
+          fail($sformatf("block of lane %0d changed at word %0d after its capture", i, t));
+          break;
+        end
+    end
+
+    idle_all();
+    lane_wait(0, 330);
+    set_edges(EDGES_EXACT);
+    stat(3'b000);
+  endtask
+
   // watchdog
   initial begin
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns))
@@ -1918,6 +1970,7 @@ module saloum_tb;
     word_count = BLOCK_WORDS;
     history_count = HISTORY;
     errors = 0;
+    case_rotation = 0;
     core_cycle = 0;
     acq_cycle = 0;
     core_low_edges = 0;
@@ -1980,6 +2033,7 @@ module saloum_tb;
       "streams": test_streams();
       "capture_reset": test_capture_reset();
       "sums": test_sums();
+      "lanes": test_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

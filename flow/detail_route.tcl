@@ -1,0 +1,31 @@
+source flow/common.tcl
+source flow/$::env(LEVEL).tcl
+
+read_design_db $build/global_route.odb
+
+# fill
+# decap and filler go in ahead of the router, because the decap cells' M1 obstructions would break spacing to wires already drawn
+filler_placement $fill_cells
+check_placement -verbose
+
+# route
+set_thread_count $route_threads
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+detailed_route -output_drc $build/detail_route_drc.rpt -save_guide_updates -verbose 1
+
+# check
+set markers 0
+if {[file exists $build/detail_route_drc.rpt]} {
+  set channel [open $build/detail_route_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "detail route markers $markers"
+write_db $build/detail_route.odb
+if {$markers} {
+  error "detailed route left $markers markers, see $build/detail_route_drc.rpt"
+}
