@@ -4,7 +4,7 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![top level after placement](runs/saloum_place.png)
 
-The design is **not signed off**. Both levels are placed at full size. Scan stitching, clock trees and routing are in progress, and no full `signoff` run has been made yet.
+The design is **not signed off**. The partition is routed to GDS and has had one full `signoff` run, which fails on the items listed in `signoff/pending`. The top is placed, but its clock tree, routing and full run have not been made.
 
 ## Targets
 
@@ -12,19 +12,25 @@ Figures come from the runs named, at the commit that added the run record unless
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.00 GHz | placed at 1.00 GHz, both levels | runs/saloum_lane_place.rst, runs/saloum_place.rst |
-| Placed WNS at SS, partition | within -50 ps (-40 ps on acq_clk) | lane_clk -30.5 ps, core_clk -1.0 ps, acq_clk +83.1 ps | saloum_lane_place_3 |
+| Core clock | 1.00 GHz | built at 1.00 GHz, both levels | all runs |
+| Setup at SS, routed partition | no negative slack | lane_clk -60.1 ps at the CDR frequency register, core_clk -7.1 ps | saloum_lane_route_2 |
+| Hold at FF, routed partition (func) | no negative slack | +1.6 ps, sample ports counted from the lane_clk port edge | saloum_lane_route_2 |
 | Placed WNS at SS, top | within -50 ps (-40 ps on acq_clk) | core_clk +35.3 ps, acq_clk +207.3 ps | saloum_place_1 (estimate, placed partition views) |
-| Search time | at most 17,408 core cycles | 17,028 cycles (top simulation with stand-in lanes) | not yet from the testbench |
-| Placed cells | about 208,000 | about 231,000 (8 x 23,719 + 41,352) | runs/saloum_lane_synthesis.rst |
-| Utilization | 58% partition, 52% top | 61.7% partition, 51% top | saloum_lane_place_3, saloum_place_1 |
+| Search time | at most 17,408 core cycles | 17,028 cycles | bench run test=workload |
+| Placed cells | about 208,000 | about 240,000 (8 x 26,669 routed + 41,352 placed) | saloum_lane_route_2, saloum_place_1 |
+| Utilization | 58% partition, 52% top | 68.6% partition (routed, 61.7% placed), 51% top | saloum_lane_route_2, saloum_place_1 |
 | Channels between partitions | at most 12 um | 10.7 um | saloum_place_1 |
-| SLVT share | at most 25% | 8.9% partition | saloum_lane_place_3 |
-| Setup and hold, both modes, SS and FF | no negative slack | not measured | |
-| Skew, insertion, scheduled arrivals | 80 / 100 ps, 600 / 350 ps, 25 ps | not measured | |
-| Hold buffers | under 8% partition, 10% top | not measured | |
-| Static IR drop | 1% partition, 2% top | not measured | |
+| SLVT share | at most 25% | 12.3% partition | saloum_lane_route_2 |
+| Hold buffers | under 8% partition, 10% top | 6.27% partition | saloum_lane_route_2 |
+| Insertion and skew, partition | core_clk 230 ps budget, lane_clk 350 ps, skew 80 ps | core_clk 320 / 44 ps, lane_clk 219 / 29 ps, acq_clk 144 / 7 ps | saloum_lane_route_2 |
+| Scan chains | about 500 flops, one domain each | 8 chains, 67 to 335 flops, shift simulation passes | saloum_lane_route_2 |
+| Router markers, partition | 0 | 0 | saloum_lane_route_2 |
+| Scheduled offsets | within 150 ps, arrivals within 25 ps | no schedule built yet | |
+| Static IR drop | 1% partition, 2% top | partition passes the full run; top not measured | full partition run |
 | Elastic-buffer drift without a flag | plus and minus 3 ns (plan review) | at least 1 ns late and 2 ns early by derivation | doc/specification.rst, Elastic buffer |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | CI mutant run |
+
+The figures come from the run records in `runs/` committed up to 03811e2.
 
 ## Tools
 
@@ -49,6 +55,6 @@ The specification is in `doc/`: `specification.rst` (design, budgets, floorplan,
 
 ## Status
 
-Closed: full-size RTL of both levels, the reference model, constraints of both levels and modes, synthesis, floorplan, power grid and placement of both levels, the skew-schedule solver and the own check scripts.
+Closed: full-size RTL of both levels, the reference model and the top-level testbench (ten runs, all passing), constraints of both levels and modes, synthesis, floorplan, power grid and placement of both levels, scan, clock trees, routing, GDS and views of the partition, the skew-schedule solver and the own check scripts.
 
-Open: the testbench does not pass yet (listed in `signoff/pending`), the plus and minus 3 ns drift of the plan review is beyond an eight-entry buffer (`drift_review`, a listed miss), the sample-port hold from the forwarded clock edge is not met before hold repair, and the top's own logic is about twice its estimate. Scan, clock trees, the skew schedule, routing, GDS and the hand-off views follow.
+Open: the partition's setup at the CDR frequency register and its shift-mode hold, the plus and minus 3 ns drift of the plan review, which is beyond an eight-entry buffer (`drift_review`, a listed miss), the skew schedule on real trees, the top's clock tree, routing and full run, coverage in CI, and the top's own logic, which is about twice its estimate.
