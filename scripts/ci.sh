@@ -38,8 +38,8 @@ step() {
 
 # the function checks report through signoff, whose own pending rows keep a listed miss from failing
 step lock signoff lock
-step top_function signoff run signoff/saloum.toml --only lock,design,bench,mutants -j 8 --out build/ci/top_function
-step lane_function signoff run signoff/saloum_lane.toml --only lock,design,bench -j 8 --out build/ci/lane_function
+step top_function signoff run signoff/saloum.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/top_function
+step lane_function signoff run signoff/saloum_lane.toml --only lock,design,bench,coverage -j 8 --out build/ci/lane_function
 step bench_sizes scripts/test_sizes.sh
 step drift_review scripts/run_bench.sh drift_review
 step reset_xcheck scripts/reset_xcheck.sh

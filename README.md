@@ -40,7 +40,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only `
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The continuous-integration test: lock, design and bench checks, the size test, the reset x-check, the schedule solver test, the partition through global placement, early constraint checks of both levels |
+| `.ci/run` | The continuous-integration test: lock, design, bench, mutant and coverage checks, the size test, the reset x-check, the schedule solver test, the partition through global placement, early constraint checks of both levels |
 | `make lane-detail_place`, `make top-detail_place` | Synthesis to detailed placement of a level, databases in `build/LEVEL/` |
 | `make lane-check` | Floorplan and scan targets on the placed partition |
 | `scripts/run_bench.sh [test ...]` | The top-level testbench in Verilator |
