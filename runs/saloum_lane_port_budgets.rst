@@ -75,7 +75,7 @@ Once the tree is built, ``at_mean_arrival lane_clk`` returns ``-reference_pin`` 
      - 530.2 ps
      - -128.1 ps
 
-The helper therefore does not meet a constraint from the port edge with no added source latency. OpenSTA keeps one input delay for each pin and clock edge, so a second ``-add_delay`` without the reference pin replaced the first instead of adding a check. The SDC now takes the fastest mean insertion of the loaded corners back out of the minimum delay, which makes hold count from the port edge (7 ps more pessimistic, since the reference register is not exactly at the mean) and still names the reference pin. Setup stays against the mean. Counting setup from the port edge as well needs ``against = "pin"`` on the sample ports in the limits, since the check of the port budget then accepts a maximum delay that is not referred to the mean. Either way about 120 ps of hold must be built into the sample inputs at FF, or the sample registers must be clocked early from a short branch of the lane tree.
+``at_mean_arrival`` therefore does not meet a constraint from the port edge with no added source latency. OpenSTA keeps one input delay for each pin and clock edge, so a second ``-add_delay`` without the reference pin replaced the first instead of adding a check. The SDC now takes the fastest mean insertion of the loaded corners back out of the minimum delay, which makes hold count from the port edge (7 ps more pessimistic, since the reference register is not exactly at the mean) and still names the reference pin. Setup stays against the mean. Counting setup from the port edge as well needs ``against = "pin"`` on the sample ports in the limits, since the check of the port budget then accepts a maximum delay that is not referred to the mean. Either way about 120 ps of hold must be built into the sample inputs at FF, or the sample registers must be clocked early from a short branch of the lane tree.
 
 Limits for the partition
 ------------------------

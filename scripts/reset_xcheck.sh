@@ -2,7 +2,7 @@
 # usage: scripts/reset_xcheck.sh [NETLIST]   (RTL_FILES to replace rtl/ and sim/, RESET_NS=16, XCHECK_BUILD)
 set -u
 cd "$(dirname "$0")/.."
-build=${XCHECK_BUILD:-/var/cache/saloum-scratch/checks/xcheck}
+build=${XCHECK_BUILD:-build/xcheck}
 reset_ns=${RESET_NS:-16}
 mkdir -p "$build"
 

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
-build=${BENCH_BUILD:-/var/cache/saloum-scratch/tb/bench}
+build=${BENCH_BUILD:-build/bench}
 rtl=${BENCH_RTL:-$root/rtl}
 threads=${BENCH_THREADS:-4}
 tests=("$@")

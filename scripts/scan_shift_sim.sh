@@ -12,7 +12,7 @@ fi
 netlist=$1
 top=$2
 report=${3:-}
-build=${SCAN_BUILD:-/var/cache/saloum-scratch/checks/scan/$top}
+build=${SCAN_BUILD:-build/scan/$top}
 max_length=${MAX_LENGTH:-4096}
 pattern_length=${PATTERN_LENGTH:-256}
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 cases=tests/cases/checks
-scratch=${CHECKS_SCRATCH:-/var/cache/saloum-scratch/checks}
+scratch=${CHECKS_SCRATCH:-$(pwd)/build/checks}
 gcd=$scratch/orfs/results/asap7/gcd/base
 work=$scratch/cases
 mkdir -p "$work"

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
-scratch=${SIZES_BUILD:-/var/cache/saloum-scratch/tb/sizes}
+scratch=${SIZES_BUILD:-$root/build/sizes}
 status=0
 
 for size in 1 2 3; do
