@@ -1,4 +1,5 @@
 # usage: ODB_FILE=cts.odb SDC_FILE=func.sdc SCOPE=top|u_laneN [SPEF=x.spef] [SCHEDULE=skew_schedule.csv] SKEW_LIMIT=80 INSERTION_LIMITS="core_clk=600 lane_clk*=350" openroad -exit scripts/check_clock_tree.tcl
+#    a top with partition macros also takes [PARTITION_LIBERTY=lane_ss.lib] [PIN_INSERTION_LIMITS="core_clk=310"] [PIN_SPREAD_LIMIT=50]
 #    or TOP=saloum NETLISTS="top.v lane.v" TOP_SPEF=top.spef PARTITION_SPEF=lane.spef SDC_FILE=... SCOPE=flat ... sta -exit scripts/check_clock_tree.tcl
 
 proc setting {name default} {
@@ -45,6 +46,35 @@ if {$scope eq "flat"} {
     fail_input "SCOPE must be flat, top or one of $partitions"
   }
   read_db [setting ODB_FILE required]
+
+  # partition timing models
+  # a top reads each partition macro by the SS view that its own build wrote beside the top's build folder
+  if {$scope eq "top"} {
+    set models {}
+    foreach instance $partitions {
+      set cell [get_cells -quiet $instance]
+      if {[llength $cell] == 0} continue
+      set master [get_property $cell ref_name]
+      if {$master ni $models && [llength [get_lib_cells -quiet */$master]] == 0} {
+        lappend models $master
+      }
+    }
+    set build_root [file dirname [file dirname [file normalize $::env(ODB_FILE)]]]
+    set views [lmap master $models {file join $build_root $master ${master}_ss.lib}]
+    if {[llength $models]} {
+      foreach file [setting PARTITION_LIBERTY $views] {
+        if {![file readable $file]} {
+          fail_input "partition view $file cannot be read"
+        }
+        read_liberty $file
+      }
+    }
+    foreach master $models {
+      if {[llength [get_lib_cells -quiet */$master]] == 0} {
+        fail_input "no Liberty view of the partition $master"
+      }
+    }
+  }
   read_sdc [setting SDC_FILE required]
   if {[setting SPEF ""] ne ""} {
     read_spef $::env(SPEF)
@@ -75,24 +105,49 @@ set clock_names {}
 set arrival [dict create]
 set sink_clock [dict create]
 set sink_level [dict create]
+set partition_pins [dict create]
 foreach clock [all_clocks] {
   if {[llength [get_property $clock sources]] == 0} continue
   set clock_name [get_name $clock]
-  set pins [all_registers -clock $clock -clock_pins]
-  if {[llength $pins] == 0} continue
-  lappend clock_names $clock_name
-  foreach pin $pins {
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
     set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set sink $cell_name
+
+    # a partition macro lists every clock pin under each clock that reaches any of them,
+    # so each of its pins is taken alone, under the one clock that reaches that pin,
+    # and its level is the partition, which keeps it out of the top's reference arrival
+    if {$cell_name in $partitions} {
+      set sink [get_full_name $pin]
+      set reaching [lmap found [get_property $pin clocks] {get_name $found}]
+      if {[llength $reaching] != 1} {
+        fail_input "$sink is reached by [llength $reaching] clocks ([join $reaching {, }]), not one"
+      }
+      if {[lindex $reaching 0] ne $clock_name} continue
+      dict set partition_pins $sink $cell_name
+    }
+
     set value [get_property $pin arrival_max_rise]
     if {![string is double -strict $value]} {
       fail_input "no clock arrival at [get_full_name $pin]"
     }
-    if {[dict exists $sink_clock $cell_name]} {
-      fail_input "$cell_name is clocked by [dict get $sink_clock $cell_name] and $clock_name"
+    if {[dict exists $sink_clock $sink]} {
+      fail_input "$sink is clocked by [dict get $sink_clock $sink] and $clock_name"
     }
-    dict set arrival $cell_name $value
-    dict set sink_clock $cell_name $clock_name
-    dict set sink_level $cell_name [level_of $cell_name]
+    dict set arrival $sink $value
+    dict set sink_clock $sink $clock_name
+    dict set sink_level $sink [level_of $sink]
+    incr count
+  }
+  if {$count} {
+    lappend clock_names $clock_name
+  }
+}
+if {$scope eq "top"} {
+  foreach instance $partitions {
+    if {[llength [get_cells -quiet $instance]] && $instance ni [dict values $partition_pins]} {
+      fail_input "no clock reaches a clock pin of the partition $instance"
+    }
   }
 }
 if {[llength $clock_names] == 0} {
@@ -172,17 +227,32 @@ proc reference_arrival {cell_name} {
 
 if {[info exists ::arrivals_only]} return
 
-# insertion and skew per clock
-# skew is the spread of late arrivals after each scheduled sink's offset is taken off, without clock reconvergence credit
+# limits
 set skew_limit [setting SKEW_LIMIT required]
 set insertion_limits [setting INSERTION_LIMITS ""]
-set failures 0
-foreach rule $insertion_limits {
-  lassign [split $rule =] pattern limit
-  if {![string is double -strict $limit] || [llength [lsearch -all -glob $clock_names $pattern]] == 0} {
-    fail_input "insertion limit $rule names no clock of [join $clock_names {, }]"
+set pin_clocks [lsort -unique [lmap pin [dict keys $partition_pins] {dict get $sink_clock $pin}]]
+set pin_insertion_limits {}
+set pin_spread_limit 0
+if {[llength $pin_clocks]} {
+  set pin_insertion_limits [setting PIN_INSERTION_LIMITS "core_clk=310"]
+  set pin_spread_limit [setting PIN_SPREAD_LIMIT 50]
+  if {![string is double -strict $pin_spread_limit]} {
+    fail_input "PIN_SPREAD_LIMIT $pin_spread_limit is not a number"
   }
 }
+foreach {rules names} [list $insertion_limits $clock_names $pin_insertion_limits $pin_clocks] {
+  foreach rule $rules {
+    lassign [split $rule =] pattern limit
+    if {![string is double -strict $limit] || [llength [lsearch -all -glob $names $pattern]] == 0} {
+      fail_input "insertion limit $rule names no clock of [join $names {, }]"
+    }
+  }
+}
+
+# insertion and skew per clock
+# skew is the spread of late arrivals after each scheduled sink's offset is taken off, without clock reconvergence credit
+# partition clock pins at a top are kept out of the skew and judged by their own spread, because the partition's tree follows each pin
+set failures 0
 foreach clock_name $clock_names {
   set count 0
   set total 0.0
@@ -190,8 +260,21 @@ foreach clock_name $clock_names {
   set latest_sink ""
   set low 1e30
   set high -1e30
+  set pins 0
+  set pin_latest -1e30
+  set pin_latest_sink ""
+  set pin_earliest 1e30
   dict for {cell_name value} $arrival {
     if {[dict get $sink_clock $cell_name] ne $clock_name} continue
+    if {[dict exists $partition_pins $cell_name]} {
+      incr pins
+      if {$value > $pin_latest} {
+        set pin_latest $value
+        set pin_latest_sink $cell_name
+      }
+      set pin_earliest [expr {min($pin_earliest, $value)}]
+      continue
+    }
     incr count
     set total [expr {$total + $value}]
     if {$value > $latest} {
@@ -204,15 +287,40 @@ foreach clock_name $clock_names {
     set low [expr {min($low, $value)}]
     set high [expr {max($high, $value)}]
   }
-  set skew [expr {$high - $low}]
-  puts [format "%s: %d sinks, latest %s" $clock_name $count $latest_sink]
-  puts [format "FIGURE %s_insertion_max_ps %.1f" $clock_name $latest]
-  puts [format "FIGURE %s_insertion_mean_ps %.1f" $clock_name [expr {$total / $count}]]
-  puts [format "FIGURE %s_skew_ps %.1f" $clock_name $skew]
-  if {$skew > $skew_limit} {
-    puts [format "miss: %s skew %.1f ps over %s ps" $clock_name $skew $skew_limit]
-    incr failures
+
+  if {$count} {
+    set skew [expr {$high - $low}]
+    puts [format "%s: %d sinks, latest %s" $clock_name $count $latest_sink]
+    puts [format "FIGURE %s_insertion_max_ps %.1f" $clock_name $latest]
+    puts [format "FIGURE %s_insertion_mean_ps %.1f" $clock_name [expr {$total / $count}]]
+    puts [format "FIGURE %s_skew_ps %.1f" $clock_name $skew]
+    if {$skew > $skew_limit} {
+      puts [format "miss: %s skew %.1f ps over %s ps" $clock_name $skew $skew_limit]
+      incr failures
+    }
   }
+
+  # partition pins
+  if {$pins} {
+    set spread [expr {$pin_latest - $pin_earliest}]
+    puts [format "%s: partition pins %d, latest %s" $clock_name $pins $pin_latest_sink]
+    puts [format "FIGURE %s_partition_pin_insertion_max_ps %.1f" $clock_name $pin_latest]
+    puts [format "FIGURE %s_partition_pin_spread_ps %.1f" $clock_name $spread]
+    if {$spread > $pin_spread_limit} {
+      puts [format "miss: %s partition pin spread %.1f ps over %s ps" $clock_name $spread $pin_spread_limit]
+      incr failures
+    }
+    foreach rule $pin_insertion_limits {
+      lassign [split $rule =] pattern limit
+      if {[string match $pattern $clock_name] && $pin_latest > $limit} {
+        puts [format "miss: %s insertion %.1f ps at %s over %s ps" $clock_name $pin_latest $pin_latest_sink $limit]
+        incr failures
+      }
+    }
+  }
+
+  # the flop limits bind the partition pins too, since every flop behind a pin is clocked later
+  set latest [expr {max($latest, $pin_latest)}]
   foreach rule $insertion_limits {
     lassign [split $rule =] pattern limit
     if {[string match $pattern $clock_name] && $latest > $limit} {

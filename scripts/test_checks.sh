@@ -68,6 +68,33 @@ expect tree_unmatched error tree env SKEW_LIMIT=80 SCHEDULE=$cases/gcd_schedule_
 expect tree_flat pass env TOP=two_gcd NETLISTS="$cases/two_gcd.v $gcd/6_final.v" TOP_SPEF=$cases/two_gcd.spef \
   PARTITION_SPEF=$gcd/6_final.spef PARTITION_INSTANCES="u_lane0 u_lane1" SDC_FILE=$cases/two_gcd_func.sdc \
   SCOPE=flat SKEW_LIMIT=100 INSERTION_LIMITS="core_clock=600" $STA scripts/check_clock_tree.tcl
+
+# the top's clock tree, with the gcd copies as macros timed by a model written from the stock build
+cat > "$work/gcd_model.tcl" <<'END'
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach file [lsearch -all -inline -not [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_*.lib*]] *250407*] {
+  read_liberty $file
+}
+read_db $::env(GCD)/6_final.odb
+read_sdc $::env(GCD)/6_final.sdc
+read_spef $::env(GCD)/6_final.spef
+set_propagated_clock [all_clocks]
+write_timing_model -library_name gcd_ss -cell_name gcd $::env(OUT)/gcd_ss.lib
+END
+if ! GCD=$gcd OUT=$work $OPENROAD "$work/gcd_model.tcl" > "$work/build_gcd_model.log" 2>&1; then
+  tail -n 10 "$work/build_gcd_model.log"
+  echo "0 passed, 1 failed: the gcd timing model did not build"
+  exit 1
+fi
+top_tree() {
+  ODB_FILE=$work/top_column.odb SDC_FILE=$cases/two_gcd_func.sdc SCOPE=top PARTITION_INSTANCES="u_lane0 u_lane1" \
+    PARTITION_LIBERTY=$work/gcd_ss.lib SKEW_LIMIT=80 INSERTION_LIMITS="core_clock=600" "$@"
+}
+expect tree_top pass top_tree env PIN_INSERTION_LIMITS="core_clock=310" $OPENROAD scripts/check_clock_tree.tcl
+expect tree_top_pin_limit fail top_tree env PIN_INSERTION_LIMITS="core_clock=10" $OPENROAD scripts/check_clock_tree.tcl
+expect tree_top_no_model error top_tree env PARTITION_LIBERTY=$work/none.lib PIN_INSERTION_LIMITS="core_clock=310" \
+  $OPENROAD scripts/check_clock_tree.tcl
+
 expect arrivals_good pass tree env SCHEDULE=$cases/gcd_schedule.csv $OPENROAD scripts/check_scheduled_arrivals.tcl
 expect arrivals_missed fail tree env SCHEDULE=$cases/gcd_schedule_missed.csv $OPENROAD scripts/check_scheduled_arrivals.tcl
 expect arrivals_unmatched error tree env SCHEDULE=$cases/gcd_schedule_unmatched.csv $OPENROAD scripts/check_scheduled_arrivals.tcl
