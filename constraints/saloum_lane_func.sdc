@@ -70,9 +70,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
 # scan_out, each bit against the clock of its chain
 # flow/scan.tcl splits the chains by domain from the flop counts (bits 0 to 2 lane_clk, 3 to 6 core_clk, 7 acq_clk),
 # and in func the last flop of each chain drives its bit, which the top passes straight to its own port
-set_output_delay {*}$lane -max 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+# every bit takes the 480 ps output delay of acq_out, which leaves the acq_clk chain its 320 ps and the others more
+set_output_delay {*}$lane -max 480 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$lane -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 480 [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$acq -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$acq -max 480 [get_ports {scan_out[7]}]
 set_output_delay {*}$acq -min 0 [get_ports {scan_out[7]}]

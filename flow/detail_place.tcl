@@ -9,8 +9,9 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # every switching input and output meets a buffer of its own at the port; clock ports and the inputs held by case
 # analysis in func (test_mode, scan_en, scan_clk, scan_in) are left to buffer_ports' own rules, and scan_in gets
 # its buffer when the chains are stitched
-# at the top, a port that only meets the pins of the partition it abuts is left alone, since a buffer there lands
-# beyond the partition column and its net would cross the partition on the layers the partition owns
+# at the top, a port that only meets the pins of the partition it abuts is left alone for the rest of the flow, since
+# a buffer there lands beyond the partition column and its net would cross the partition on the layers the partition
+# owns; the dont_touch is kept in the database, so that no later hold or setup repair buffers these nets either
 set block [ord::get_db_block]
 set partition_nets {}
 foreach bterm [$block getBTerms] {
@@ -38,9 +39,6 @@ if {[llength $partition_nets]} {
   set_dont_touch $partition_nets
 }
 buffer_ports -inputs -outputs
-if {[llength $partition_nets]} {
-  unset_dont_touch $partition_nets
-}
 
 # repair
 estimate_parasitics -placement

@@ -102,4 +102,4 @@ reason = "configuration word held in core_clk and loaded into lane_clk when the 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.48]
