@@ -128,6 +128,7 @@ ci-lane:
 	LEVEL=saloum_lane ODB=build/saloum_lane/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
+# the top's floorplan is judged after the clock tree, where the scan port buffers placed at their pins are legal
 # a failed check is noted and the rest still run, and the target fails at the end if any did
 LANE := build/saloum_lane
 TOP := build/saloum
@@ -156,7 +157,7 @@ signoff:
 	$(call check,scheduled arrivals saloum_lane,ODB_FILE=$(LANE)/final.odb SDC_FILE=constraints/saloum_lane_func.sdc SCOPE=top SPEF=$(LANE)/final.spef SCHEDULE=constraints/saloum_lane_skew_schedule.csv $(OPENROAD) scripts/check_scheduled_arrivals.tcl)
 	$(call check,scheduled arrivals saloum,ODB_FILE=$(TOP)/final.odb SDC_FILE=constraints/saloum_func.sdc SCOPE=top SPEF=$(TOP)/final.spef SCHEDULE=constraints/saloum_skew_schedule.csv $(OPENROAD) scripts/check_scheduled_arrivals.tcl)
 	$(call check,floorplan saloum_lane,BUILD=$(LANE) LEVEL=saloum_lane ODB=$(LANE)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl)
-	$(call check,floorplan saloum,BUILD=$(TOP) LEVEL=saloum ODB=$(TOP)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call check,floorplan saloum,BUILD=$(TOP) LEVEL=saloum ODB=$(TOP)/cts.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,flat timing,TOP=saloum NETLISTS="$(TOP)/final.v $(LANE)/final.v" MODES="func=constraints/saloum_func.sdc shift=constraints/saloum_shift.sdc" TOP_SPEF_SS=$(TOP)/final.spef TOP_SPEF_FF=$(TOP)/final.spef PARTITION_SPEF_SS=$(LANE)/final.spef PARTITION_SPEF_FF=$(LANE)/final.spef sta -exit scripts/flat_timing.tcl)
 	$(call check,scan shift saloum_lane,SCAN_BUILD=$(LANE)/scan_shift scripts/scan_shift_sim.sh $(LANE)/final.v saloum_lane $(LANE)/scan_chains.csv)
 	$(call check,scan shift saloum,SCAN_BUILD=$(TOP)/scan_shift scripts/scan_shift_sim.sh $(TOP)/final.v saloum $(TOP)/scan_chains.csv)

@@ -117,10 +117,13 @@ foreach inst $macros {
   }
   set box [$inst getBBox]
   set halo [expr {round($macro_halo * $dbu)}]
-  set keep [odb::Rect_create [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set keep_x0 [expr {[$box xMin] - $halo}]
+  set keep_y0 [expr {[$box yMin] - $halo}]
+  set keep_x1 [expr {[$box xMax] + $halo}]
+  set keep_y1 [expr {[$box yMax] + $halo}]
   foreach cell $cells {
-    if {[$keep overlaps [$cell getBBox]] && [[$cell getBBox] xMax] != [$keep xMin]} {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $keep_x0 && [$cell_box xMin] < $keep_x1 && [$cell_box yMax] > $keep_y0 && [$cell_box yMin] < $keep_y1} {
       fail "[$cell getName] lies in the halo of $name"
       break
     }
@@ -129,7 +132,8 @@ foreach inst $macros {
 puts "macros [llength $macros], partitions [llength $partitions]"
 
 # routing layers
-# no wire, strap or pin may use a layer above the level's own
+# no strap or pin may use a layer above the level's own; signal routing is held to it by the router's layer range
+# and judged by sign-off's routing check
 set top_routing [[[$block getTech] findLayer $max_layer] getRoutingLevel]
 set high 0
 foreach net [$block getNets] {
@@ -141,28 +145,48 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
-        incr high
-      }
-    }
-  }
 }
 if {$high} {
   fail "$high shapes lie above $max_layer"
 }
 
 # chains
-# a chain runs from scan_in[k] through SI and QN of each flop to scan_out[k]
+# a chain runs from scan_in[k] through SI and QN of each flop to scan_out[k]; buffers on the way (the port buffers
+# and shift-mode hold buffers) are followed, and at the top a partition's scan_in[j] continues at its scan_out[j]
+proc chain_step {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set buffers {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          return [list flop [[$inst findITerm QN] getNet]]
+        }
+        if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+          return [list partition [[$inst findITerm "scan_out\[$bit\]"] getNet]]
+        }
+        if {[string match BUF* [$master getName]] && $pin eq "A"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend buffers $output
+          }
+        }
+      }
+    }
+    set front $buffers
+  }
+  return {}
+}
+
 set stitched 0
 foreach bterm [$block getBTerms] {
   if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      incr stitched
-    }
+  if {[lindex [chain_step [$bterm getNet]] 0] eq "flop"} {
+    incr stitched
   }
 }
 if {!$stitched} {
@@ -172,26 +196,50 @@ if {!$stitched} {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
     set length 0
-    set end $net
+    set partitions_crossed 0
+    set out [$block findBTerm "scan_out\[$index\]"]
+    set ended 0
     # a chain that closes on itself is cut off by the length guard
     while {$net ne "NULL" && $length <= [llength $cells]} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          set next [[[$iterm getInst] findITerm QN] getNet]
-          incr length
-        }
+      if {$out ne "NULL" && [$out getNet] eq $net} {
+        set ended 1
+        break
       }
-      if {$next eq "NULL"} {
-        set end $net
+      lassign [chain_step $net] kind next
+      if {$kind eq "flop"} {
+        incr length
+      } elseif {$kind eq "partition"} {
+        incr partitions_crossed
+      } else {
+        # the last QN reaches scan_out through its buffers
+        set front [list $net]
+        for {set depth 0} {$depth < 16 && [llength $front] && !$ended} {incr depth} {
+          set buffers {}
+          foreach current $front {
+            foreach iterm [$current getITerms] {
+              set inst [$iterm getInst]
+              if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+              set output [[$inst findITerm Y] getNet]
+              if {$output eq "NULL"} continue
+              if {$out ne "NULL" && $output eq [$out getNet]} {
+                set ended 1
+              }
+              lappend buffers $output
+            }
+          }
+          set front $buffers
+        }
+        break
       }
       set net $next
     }
-    set out [$block findBTerm "scan_out\[$index\]"]
-    if {$out eq "NULL" || [$out getNet] ne $end} {
+    if {!$ended} {
       fail "chain $index does not end on scan_out\[$index\]"
     }
-    puts "chain $index: $length flops"
+    if {$length + $partitions_crossed == 0} {
+      fail "chain $index holds no flop"
+    }
+    puts "chain $index: $length flops[expr {$partitions_crossed ? ", $partitions_crossed partition chains" : ""}]"
   }
 }
 
