@@ -7,16 +7,23 @@
 # whose arrival plus one buffer lies at or below the target; further buffers in series then bring the group's mean
 # arrival to within offset_step_ps of the target. The tree is walked through buffers only, never above a clock gate
 # or a clock mux, so a branch carries the same gated clock as the leaf it left.
+#
+# An SRAM clock pin is a heavy load and its share may have to start far up the tree, where a long wire on a shared
+# net slowed every share below it by up to 70 ps. A macro's share therefore starts with small buffers beside its tap,
+# which drive the wire, and ends on a strong buffer beside the SRAM; it climbs one net at a time until it is early
+# enough, then takes series buffers at the tap until it is within the step, and stays at the last count that is not
+# late once a buffer overshoots.
 
 set offset_step_ps 6.0
-set offset_branch_estimate_ps 25.0
-# the routed arrival must lie within 25 ps of the offset, so the tree stage leaves room for routing
-set offset_limit_ps 15.0
 set offset_branch_cell BUFx4_ASAP7_75t_R
 set offset_series_cell BUFx2_ASAP7_75t_SL
 set offset_max_series 12
-# each pass estimates the whole block's parasitics again, about 20 s at the top
-set offset_max_passes 20
+set offset_macro_series_cell BUFx2_ASAP7_75t_SL
+set offset_macro_driver_cell BUFx8_ASAP7_75t_R
+set offset_macro_branch_cell BUFx16f_ASAP7_75t_L
+set offset_macro_estimate_ps 60.0
+# the routed arrival must lie within 25 ps of the offset, so the tree stage leaves room for routing
+set offset_limit_ps 15.0
 
 proc offset_clock_pin {inst} {
   foreach iterm [$inst getITerms] {
@@ -102,8 +109,41 @@ proc offset_buffer {name master input_net output_name x y} {
   return $output
 }
 
+proc offset_macro_chain {share} {
+  global offset_macro_branch_cell offset_macro_series_cell offset_macro_driver_cell
+  set db [ord::get_db]
+  foreach inst [dict get $share chain] {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set tap [lindex [dict get $share candidates] [dict get $share level]]
+  lassign [[$tap getFirstOutput] getAvgXY] -> tap_x tap_y
+  set name [dict get $share name]
+  set net $tap
+  set chain {}
+  for {set index 1} {$index <= [dict get $share series]} {incr index} {
+    set net [offset_buffer ${name}_series$index [$db findMaster $offset_macro_series_cell] $net ${name}_clk$index $tap_x $tap_y]
+    lappend chain [[$net getFirstOutput] getInst]
+  }
+  set net [offset_buffer ${name}_driver [$db findMaster $offset_macro_driver_cell] $net ${name}_wire $tap_x $tap_y]
+  lappend chain [[$net getFirstOutput] getInst]
+  set net [offset_buffer ${name}_branch [$db findMaster $offset_macro_branch_cell] $net ${name}_clk [dict get $share x] [dict get $share y]]
+  lappend chain [[$net getFirstOutput] getInst]
+  foreach iterm [dict get $share members] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set share chain $chain
+  dict set share net $net
+  dict set share branch [lindex $chain end]
+  return $share
+}
+
 proc build_offsets {schedule_file report_file} {
-  global offset_step_ps offset_branch_estimate_ps offset_limit_ps offset_max_passes offset_branch_cell offset_series_cell offset_max_series
+  global offset_step_ps offset_branch_cell offset_series_cell offset_max_series offset_macro_estimate_ps offset_limit_ps
   set block [ord::get_db_block]
   set db [ord::get_db]
   set branch_master [$db findMaster $offset_branch_cell]
@@ -148,7 +188,6 @@ proc build_offsets {schedule_file report_file} {
   # one share for each leaf of each group, each with its own branch buffer
   set shares {}
   set references [dict create]
-  set initial_means [dict create]
   foreach row $rows {
     lassign $row group clock target iterms
     if {![dict exists $references $clock]} {
@@ -166,9 +205,7 @@ proc build_offsets {schedule_file report_file} {
         error "group $group: no unscheduled register of $clock"
       }
       dict set references $clock $reference
-      dict set initial_means $clock [offset_mean $reference]
     }
-    set goal [expr {[dict get $initial_means $clock] + $target}]
     set by_leaf [dict create]
     foreach iterm $iterms {
       dict lappend by_leaf [[$iterm getNet] getName] $iterm
@@ -179,22 +216,36 @@ proc build_offsets {schedule_file report_file} {
       set candidates [concat [list $leaf_net] [offset_ancestors $leaf_net]]
       lassign [offset_centroid $members] x y
       set name offset_${group}_$index
-      # the branch starts on the first net, from the leaf up, whose arrival leaves room for one buffer
-      set level 0
-      foreach candidate $candidates {
-        set arrival [offset_net_arrival $candidate]
-        if {$arrival eq "" || $arrival + $offset_branch_estimate_ps <= $goal + $offset_step_ps} break
-        incr level
+      set macro 1
+      foreach iterm $members {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+          set macro 0
+        }
       }
-      set level [expr {min($level, [llength $candidates] - 1)}]
-      set net [offset_buffer ${name}_branch $branch_master [lindex $candidates $level] ${name}_clk $x $y]
+      if {$macro} {
+        # a macro's tap starts on the first net, from the leaf up, that leaves room for its chain
+        set goal [expr {[offset_mean [dict get $references $clock]] + $target}]
+        set level 0
+        foreach candidate $candidates {
+          set arrival [offset_net_arrival $candidate]
+          if {$arrival eq "" || $arrival + $offset_macro_estimate_ps <= $goal} break
+          incr level
+        }
+        set level [expr {min($level, [llength $candidates] - 1)}]
+        set share [dict create group $group clock $clock target $target members $members name $name \
+          leaf $leaf_net candidates $candidates level $level series 0 done 0 x $x y $y macro 1 chain {}]
+        lappend shares [offset_macro_chain $share]
+        incr index
+        continue
+      }
+      set net [offset_buffer ${name}_branch $branch_master $leaf_net ${name}_clk $x $y]
       foreach iterm $members {
         $iterm disconnect
         $iterm connect $net
       }
       lappend shares [dict create group $group clock $clock target $target members $members name $name \
-        branch [[$net getFirstOutput] getInst] net $net leaf $leaf_net leaf_name $leaf candidates $candidates level $level series 0 \
-        done 0 x $x y $y]
+        branch [[$net getFirstOutput] getInst] net $net leaf $leaf_net candidates $candidates level 0 series 0 \
+        done 0 x $x y $y macro 0]
       incr index
     }
   }
@@ -202,19 +253,50 @@ proc build_offsets {schedule_file report_file} {
   # passes: every share is measured again in each pass, since a branch on an ancestor net loads it and moves the
   # shares below it. A share that arrives late moves its branch one net up the tree while it has no series buffer,
   # and gives back its last series buffer otherwise; one that arrives early takes one more buffer in series, unless
-  # it has given one back at its present branch level and lies within twice the step, so that no share swings
-  # between two counts. Each share is measured against the mean arrival of its clock before any branch was built,
-  # since a branch on a shared net moves the reference registers too and the target would move with them. The
-  # parasitics are estimated once a pass, and the passes end when no share changes.
-  for {set pass 0} {$pass < $offset_max_passes} {incr pass} {
+  # it has given one back at its present branch level, so that no share swings between two counts. The parasitics
+  # are estimated once a pass, and the passes end when no share changes.
+  for {set pass 0} {$pass < 4 * $offset_max_series} {incr pass} {
     estimate_parasitics -placement
-    set means $initial_means
+    set means [dict create]
+    dict for {clock reference} $references {
+      dict set means $clock [offset_mean $reference]
+    }
     set open 0
     set updated {}
     foreach share $shares {
       set target [dict get $share target]
       set built [expr {[offset_mean [dict get $share members]] - [dict get $means [dict get $share clock]]}]
       set name [dict get $share name]
+      if {[dict get $share macro]} {
+        set series [dict get $share series]
+        set level [dict get $share level]
+        if {[dict get $share done] || abs($built - $target) <= $offset_step_ps} {
+          dict set share done 1
+          lappend updated $share
+          continue
+        }
+        if {$built > $target && $series > 0} {
+          incr series -1
+          dict set share done 1
+        } elseif {$built > $target} {
+          incr level
+          if {$level >= [llength [dict get $share candidates]] || [offset_net_arrival [lindex [dict get $share candidates] $level]] eq ""} {
+            error "group [dict get $share group]: no tree net above [[dict get $share leaf] getName] is early enough for [format %+.1f $target] ps"
+          }
+        } elseif {$series < $offset_max_series} {
+          incr series
+        } else {
+          dict set share done 1
+          lappend updated $share
+          continue
+        }
+        dict set share level $level
+        dict set share series $series
+        set share [offset_macro_chain $share]
+        incr open
+        lappend updated $share
+        continue
+      }
       if {$built > $target + $offset_step_ps && [dict get $share series] == 0} {
         set level [expr {[dict get $share level] + 1}]
         set candidates [dict get $share candidates]
@@ -224,6 +306,12 @@ proc build_offsets {schedule_file report_file} {
         set input [[dict get $share branch] findITerm A]
         $input disconnect
         $input connect [lindex $candidates $level]
+        # a leaf buffer left without loads goes
+        set leaf_net [dict get $share leaf]
+        if {$level == 1 && [llength [$leaf_net getITerms]] == 1} {
+          odb::dbInst_destroy [[$leaf_net getFirstOutput] getInst]
+          odb::dbNet_destroy $leaf_net
+        }
         dict set share level $level
         dict set share done 0
         incr open
@@ -243,8 +331,7 @@ proc build_offsets {schedule_file report_file} {
         dict set share series [expr {$series - 1}]
         dict set share done 1
         incr open
-      } elseif {$built < $target - $offset_step_ps && (![dict get $share done] || $built < $target - 2 * $offset_step_ps) \
-          && [dict get $share series] < $offset_max_series} {
+      } elseif {$built < $target - $offset_step_ps && ![dict get $share done] && [dict get $share series] < $offset_max_series} {
         set series [expr {[dict get $share series] + 1}]
         set next [offset_buffer ${name}_series$series $series_master [dict get $share net] ${name}_clk$series \
           [dict get $share x] [dict get $share y]]
@@ -259,17 +346,8 @@ proc build_offsets {schedule_file report_file} {
       lappend updated $share
     }
     set shares $updated
+    puts "offset pass [expr {$pass + 1}]: $open shares changed"
     if {!$open} break
-  }
-
-  # leaf buffers left without loads go
-  foreach share $shares {
-    set leaf_net [$block findNet [dict get $share leaf_name]]
-    if {$leaf_net eq "NULL"} continue
-    if {[[[dict get $share branch] findITerm A] getNet] eq $leaf_net} continue
-    if {[llength [$leaf_net getITerms]] != 1} continue
-    odb::dbInst_destroy [[$leaf_net getFirstOutput] getInst]
-    odb::dbNet_destroy $leaf_net
   }
   estimate_parasitics -placement
 
