@@ -41,7 +41,11 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # pass-through stage, acq_clk
 set acq [at_mean_arrival acq_clk]
 set_input_delay {*}$acq -max 400 [get_ports {acq_in[*]}]
-set_input_delay {*}$acq -min 0 [get_ports {acq_in[*]}]
+# the top drives acq_in straight from its own ports, with no buffer on the abutting nets, and its acq_clk reaches
+# this pin about when it reaches the top's registers, so hold counts from the pin and the insertion is taken out
+lassign [::clock_arrival::measure acq_clk] name pins means
+set acq_insertion [expr {[dict size $means] ? [sta::time_sta_ui [tcl::mathfunc::min {*}[dict values $means]]] : 0.0}]
+set_input_delay {*}$acq -min [expr {-$acq_insertion}] [get_ports {acq_in[*]}]
 set_output_delay {*}$acq -max 480 [get_ports {acq_out[*]}]
 set_output_delay {*}$acq -min 0 [get_ports {acq_out[*]}]
 set_input_delay {*}$acq -max 520 [get_ports acq_rst_n]
