@@ -12,7 +12,11 @@ RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SETTINGS := flow/common.tcl flow/$(LEVEL).tcl
 SDC := constraints/$(LEVEL)_func.sdc
 PREFIX := $(if $(filter saloum,$(LEVEL)),top,lane)
+# the top's floorplan follows the partition's abstract, and its timing views enter at the routed top's timing, so that
+# a partition change that keeps the abstract does not place and route the top again
 PARTITION_VIEWS := $(if $(filter saloum,$(LEVEL)),$(addprefix build/saloum_lane/saloum_lane,.lef _ss.lib _ff.lib))
+PARTITION_LEF := $(filter %.lef,$(PARTITION_VIEWS))
+PARTITION_LIBS := $(filter %.lib,$(PARTITION_VIEWS))
 PARTITION_GDS := $(if $(filter saloum,$(LEVEL)),build/saloum_lane/final.gds)
 MACRO_LEFS := $(if $(filter saloum,$(LEVEL)),$(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef build/saloum_lane/saloum_lane.lef)
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
@@ -58,7 +62,7 @@ partition:
 	$(if $(and $(PARTITION_VIEWS),$(filter-out 1,$(SKIP_PARTITION))),$(MAKE) LEVEL=saloum_lane BUILD=build/saloum_lane abstract)
 
 floorplan: synth partition
-	$(call stage,floorplan.odb,$(BUILD)/synth.v flow/floorplan.tcl flow/$(PREFIX)_floorplan.tcl $(SETTINGS) $(SDC) $(PARTITION_VIEWS),$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,floorplan.odb,$(BUILD)/synth.v flow/floorplan.tcl flow/$(PREFIX)_floorplan.tcl $(SETTINGS) $(SDC) $(PARTITION_LEF),$(OPENROAD) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,pdn.odb,$(BUILD)/floorplan.odb flow/pdn.tcl flow/$(PREFIX)_pdn.tcl $(SETTINGS),$(OPENROAD) flow/pdn.tcl)
@@ -86,7 +90,7 @@ detail_route: global_route
 	$(call stage,detail_route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl $(SETTINGS),openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl)
 
 finish: detail_route
-	$(call stage,final.odb,$(BUILD)/detail_route.odb flow/finish.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/finish.tcl)
+	$(call stage,final.odb,$(BUILD)/detail_route.odb flow/finish.tcl $(SETTINGS) $(SDC) $(PARTITION_LIBS),$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call stage,final.gds,$(BUILD)/final.def flow/gds.py $(PARTITION_GDS),klayout -zz -r flow/gds.py -rd top=$(LEVEL) -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds -rd lefs="$(LEFS)" -rd streams="$(CELL_GDS) $(PARTITION_GDS)" -rd black_boxes="fakeram.*")
