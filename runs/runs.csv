@@ -15,3 +15,9 @@ saloum_lane_route_5,saloum_lane,global_route,-16.9,-204.0,2.4,0,,
 saloum_lane_route_6,saloum_lane,final,-35.0,-274.2,-1.4,0,0,3426.8
 saloum_top_1,saloum,detail_place,16.4,0.0,,,,
 saloum_top_1,saloum,cts,-70.1,-17001.5,1.0,,,
+saloum_lane_place_5,saloum_lane,detail_place,-8.1,-112.3,,,,
+saloum_lane_cts_4,saloum_lane,cts,-15.7,-159.7,2.3,,,
+saloum_lane_route_7,saloum_lane,global_route,-14.0,-138.7,2.8,0,,
+saloum_lane_signoff_3,saloum_lane,final,-39.0,-233.8,0.5,0,0,3450.6
+saloum_top_2,saloum,cts,-8.8,-232.0,-58.5,,,
+saloum_top_2,saloum,global_route,-19.1,-271.8,-74.0,0,,

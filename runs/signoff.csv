@@ -1,15 +1,15 @@
 name,figure,value
 saloum_lane,bench_search_cycles,17028
-saloum_lane,cell_area_um2,3426.75
+saloum_lane,cell_area_um2,3450.56
 saloum_lane,core_area_um2,4829.29
 saloum_lane,die_area_um2,4938.14
 saloum_lane,excepted_endpoints,194
 saloum_lane,exceptions,11
-saloum_lane,hold_slack_ns,-0.039436
+saloum_lane,hold_slack_ns,-0.039761
 saloum_lane,max_delays_ns,1
 saloum_lane,period_ns,1
-saloum_lane,power_mw,12.1134
-saloum_lane,setup_slack_ns,-0.047468
+saloum_lane,power_mw,12.3121
+saloum_lane,setup_slack_ns,-0.051184
 saloum_lane,synth_cells,20876
 saloum_lane,timed_endpoints,9630
-saloum_lane,wire_length_um,120239
+saloum_lane,wire_length_um,122112

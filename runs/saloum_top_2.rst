@@ -1,0 +1,77 @@
+Second clock tree, routing and sign-off of the top
+==================================================
+
+The top was placed again from its detailed placement with ``make top-detail_route SKIP_PARTITION=1`` at commit 3a7be68 on the partition views of the build of 3c1da6a, and then finished, streamed and signed off against the partition rebuilt at f7d2966 (record Third full sign-off run of the partition). The two partition builds have the same abstract but for a 12 nm change in the obstruction outline, so the top's floorplan was kept (``make`` now keys the top's floorplan on the abstract only, and the stage hash of the top's floorplan was written again by hand after the partition views were replaced).
+
+Changes since the first run
+---------------------------
+
+The first run's hold repair had buffered the acq_in nets from the west ports into the partitions (five to six buffers on each), and those buffers lay east of the partition column, so each net crossed its partition twice on the partition's own layers. A global route of that database overflowed by 34,097 (12 gcells at most per layer), 16,036 of the overflow entries on acq_in_data nets and most of the rest on their buffers' nets, all west of x = 20 µm. ``flow/detail_place.tcl`` now keeps the dont_touch that guards the 1,568 abutting port nets in the database, so no later repair buffers them.
+
+The SRAM offsets of the first run did not settle. A probe on the first tree showed why: a branch buffer (BUFx4) at the SRAM took 84 to 125 ps to drive the SRAM's clock pin, and a branch on a shared net higher in the tree slowed every branch below it, by up to 70 ps once several SRAMs had climbed. Each SRAM now has a chain of its own: series buffers and a BUFx8 beside the tap, the wire, and a BUFx16f beside the SRAM. The chain climbs one net at a time until it is early enough, then takes series buffers until it is within 6 ps, and keeps the last count that is not late. The other groups keep the builder that set the partition's offsets (the partition rebuilt with it gave the same offsets to 0.1 ps).
+
+Clock tree and offsets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Target
+     - Built at the tree stage
+   * - block_buffer0 to 7
+     - −62.4 to −64.0 ps
+     - −47.9 to −66.1 ps
+   * - cov_memory0 to 7
+     - −48.2 to −64.6 ps
+     - −48.9 to −64.8 ps
+
+All sixteen lie within 15 ps of their targets after five passes. After repair the tree stage reads (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - core_clk
+     - −8.8 ps
+     - −31.5 ps
+     - −32.2 ps
+   * - acq_clk
+     - +47.3 ps
+     - −111.4 ps
+     - −58.5 ps
+
+with 4,542 hold buffers (8,328 in the first run, most of them on the acq_in nets). The acq_clk hold misses are the acq_in ports into the partitions, which the top may no longer buffer. The partition's views of 3c1da6a asked for 45 to 49 ps of hold at the pin at FF, measured from the partition's own mean clock arrival, while the top's acq_clk reaches the partition pin about when it reaches the top's registers. The partition's constraints now count acq_in hold from its pin (commit f7d2966), and its rebuilt views carry that.
+
+The core_clk hold misses are register paths inside the top with up to 142 ps of skew at FF (u_peak_finder/g_row[5].head[8] at 293.5 ps to u_peak_finder/read_data[8] at 435.6 ps), which hold repair left with RSZ-0064. The top tree's core_clk skew is the cause and is open.
+
+The shift-mode hold pass took the top from −107.2 ps (SS) and −69.0 ps (FF) to +7.9 and +4.0 ps.
+
+Global route (R6)
+-----------------
+
+The global route had no overflow, before and after repair (25.8% and 26.2% of the derated resources, 574 and 584 mm of wire). After repair it reads −19.1 ps of setup at SS, and −128.3 ps (SS) and −74.0 ps (FF) of hold, on the same two groups of paths as the tree stage. ``scripts/report_top_regions.tcl`` on the routed placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Utilization
+   * - spine
+     - 18.5 µm
+     - 49.9%
+   * - western macro column
+     - 16.7 µm
+     - 53.6% (pockets 53 to 58%)
+   * - channel between the macro columns
+     - 11.3 µm
+     - 47.3%
+   * - eastern macro column
+     - 16.7 µm
+     - 61.0% (pockets 60 to 73%)
+
+The track use of the trunk across the spine was not measured on this route, since the stage writes no guide file.
