@@ -44,7 +44,7 @@ Plan review
      - With 125 µm partitions, two macro columns and a channel, the spine was 6.6 µm wide. Its flip-flops alone needed 93% of what it could hold at 52%, and the 128-bit trunk needed most of its M5 and M7 tracks.
      - high
      - Partitions of about 116 × 39 µm, a 12 µm spine, an 8 µm channel between the macro columns, logic in the macro pockets and the trunk on M5 and M7. Counted from the RTL, the spine is still the most crowded region of the top (specification, section Spine and channel).
-     - ``scripts/report_top_regions.tcl`` on the placed and globally routed top (runs/, record First clock tree and global route of the top): spine 44.9%, macro pockets 46 to 49%, channel 39.1%, the trunk on 164 of 385 M5 and 55 of 289 M7 tracks across the spine, no overflow outside the partition column. The overflow over the partitions came from port buffers and was removed from the flow; the run on the corrected placement is open
+     - ``scripts/report_top_regions.tcl`` on the placed and globally routed top. First run, on a trial placement (runs/, record First clock tree and global route of the top): spine 44.9%, macro pockets 46 to 49%, channel 39.1%, the trunk on 164 of 385 M5 and 55 of 289 M7 tracks across the spine, and overflow only over the partition column, from port buffers since removed. Second run (runs/, record Second clock tree, routing and sign-off of the top): no overflow at global route, spine 49.9%, western macro column 53.6% and eastern 61.0% (pockets up to 73%), channel 47.3%; the trunk's track use was not measured on this route
    * - R7
      - core_clk budgets of 330 + 250 ps reached 609 ps with the 5% late derate, over the 600 ps limit. A partition skew of 80 ps left 20 ps for the spread of the top tree, less than OCV alone on 280 ps of unshared branch.
      - high
