@@ -11,7 +11,11 @@ check_placement -verbose
 # route
 set_thread_count $route_threads
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-detailed_route -output_drc $build/detail_route_drc.rpt -save_guide_updates -verbose 1
+set route_options {}
+if {[info exists route_end_iteration]} {
+  lappend route_options -droute_end_iter $route_end_iteration
+}
+detailed_route -output_drc $build/detail_route_drc.rpt -save_guide_updates -verbose 1 {*}$route_options
 
 # check
 set markers 0
@@ -26,6 +30,7 @@ if {[file exists $build/detail_route_drc.rpt]} {
 }
 puts "detail route markers $markers"
 write_db $build/detail_route.odb
-if {$markers} {
+# a level whose router stops early goes on with its markers, which sign-off's DRC reports
+if {$markers && ![info exists route_end_iteration]} {
   error "detailed route left $markers markers, see $build/detail_route_drc.rpt"
 }

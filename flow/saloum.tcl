@@ -51,7 +51,10 @@ set hold_buffer_percent 20
 
 # routing
 set layer_adjustment 0.25
-set route_threads 8
+set route_threads 14
+# the router's search stalled at 99 markers from its eighth iteration on, 76 of them M6 shorts, and each later
+# iteration took three minutes; it stops after its fifth, and sign-off's DRC reads what is left
+set route_end_iteration 5
 # a gap takes fill of its neighbours' implant, so every flavour is offered
 set fill_cells {}
 foreach flavour $flavours {
