@@ -105,4 +105,4 @@ Run on the routed partition with the commands of the ``signoff`` target in the M
    * - scan shift simulation of the routed netlist
      - PASS, 8 chains
 
-A routing ECO stage (``flow/eco.tcl``) that buffers scan_clk, repairs shift and functional hold and setup on extracted parasitics and routes the changes was written and tried on a copy of the previous routed partition; it is not part of this build (see the record of the top).
+A routing ECO stage, which buffers scan_clk and repairs shift and functional hold and setup on extracted parasitics before an incremental route, was drafted and tried on a copy of the previous routed partition. Its shift round added 66 hold buffers and its functional round 324 cells and 43 resizes, but the trial was stopped in detailed routing to give the machine to the top's route, so its timing after the ECO was never read and no ECO stage is in the flow.
