@@ -75,3 +75,14 @@ The global route had no overflow, before and after repair (25.8% and 26.2% of th
      - 61.0% (pockets 60 to 73%)
 
 The track use of the trunk across the spine was not measured on this route, since the stage writes no guide file.
+
+Stage hashes written by hand
+----------------------------
+
+Three committed changes alter no stage before the one that reads them, and the stage hashes were written again by hand (with the Makefile's own dependency lists) so that ``make`` did not place the top again:
+
+* the top's floorplan hash, after ``make`` started to key the top's floorplan on the partition abstract alone and the rebuilt partition's abstract moved its obstruction outline by 12 nm;
+* every top stage up to global route, after ``flow/saloum.tcl`` took the router's thread count and iteration limit, which only the detailed-route stage reads;
+* the partition's detailed-route hash, after ``flow/detail_route.tcl`` took the optional iteration limit, which the partition does not set.
+
+A build from a clean folder runs every stage with the committed scripts.

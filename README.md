@@ -2,32 +2,34 @@
 
 Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscilloscope analysis ASIC. Each lane partition (`saloum_lane`, eight copies) finds the data edges in 16 samples per cycle, recovers a numeric clock with a second-order digital CDR and emits one 8-bit timing-error word per cycle. The top (`saloum`) captures a 1,024-word block from every lane, correlates each lane against all eight at lags 0 to 31 into 48-bit covariance sums held in eight 256x64 SRAMs, and reports the peak lag of every lane pair. It is built in ASAP7 for a 1.0 GHz core clock.
 
-![top level after placement](runs/saloum_place.png)
+![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had two full `signoff` runs; the second fails on the items listed in `signoff/pending`. The top has been taken through its clock tree and routing with the committed scripts, and its full `signoff` run has not been made.
+The design is **not signed off**. The partition was rebuilt from a clean build folder at commit f7d2966, routed to GDS with no router markers, and has had three full `signoff` runs; the third fails on the items listed in `signoff/pending`. The top has been placed, given its clock tree with the scheduled SRAM offsets and routed globally without overflow; its detailed route and full `signoff` run are in runs/saloum_top_2.rst.
 
 ## Targets
 
-Each figure names the run record in `runs/` that made it. The partition's figures come from the build of commit 3c1da6a, recorded at 5bf298c; earlier figures are marked with their commit.
+Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit f7d2966 (record saloum_lane_signoff_3), and the top's from its build of commits 3a7be68 to 55cb54d (record saloum_top_2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.00 GHz | built at 1.00 GHz, both levels | all runs |
-| Setup at SS, routed partition | no negative slack | -47.5 ps on 27 input-port endpoints (cfg_write, lag_data); the CDR loop meets timing | saloum_lane_signoff_2 |
-| Hold at FF, routed partition | no negative slack in func and shift | func -1.7 ps at one acq_in endpoint; shift -31 ps at one chain head | saloum_lane_signoff_2 |
+| Setup at SS, routed partition | no negative slack | -51.2 ps, 31 endpoints; the ten listed are input ports (cfg_write, lane_data) | saloum_lane_signoff_3 |
+| Hold at FF, routed partition | no negative slack in func and shift | func -4.3 ps at 3 acq_in endpoints; shift -30.3 ps (-39.8 ps at SS) at three chain heads | saloum_lane_signoff_3 |
+| Setup and hold, top | no negative slack | at global route: setup -19.1 ps at SS, hold -74.0 ps at FF | saloum_top_2 |
 | Search time | at most 17,408 core cycles | 17,028 cycles | bench run test=workload |
-| Placed cells | about 208,000 | about 258,500 (8 x 26,951 routed + 42,938 placed at the top) | saloum_lane_signoff_2, saloum_top_1 |
-| Utilization | 58% partition, 52% top | 69.75% partition (routed; 62.2% placed), top in its run record | saloum_lane_signoff_2 |
-| SLVT share | at most 25% | 6.32% partition | saloum_lane_signoff_2 |
-| Hold buffers | under 8% partition, 10% top | 6.22% partition | saloum_lane_signoff_2 |
-| Insertion and skew, partition | core_clk 230 ps budget (600 ps in all), lane_clk 350 ps, skew 80 ps | core_clk 308 / 37 ps, lane_clk 249 / 36 ps, acq_clk 143 / 7 ps | saloum_lane_signoff_2 |
-| Scheduled offsets | within 150 ps, routed arrivals within 25 ps | partition: 5 groups, -16 to +25 ps, arrivals within 16 ps; top: 16 macro groups, -50 to -65 ps | saloum_lane_signoff_2, saloum_lane_schedule |
-| Scan chains | about 500 flops, one domain each | partition: 8 chains, 67 to 325 flops, shift simulation passes on the routed netlist; top: 24 chains, 463 to 532 flops | saloum_lane_signoff_2 |
-| Router markers, partition | 0 | 0 | saloum_lane_signoff_2 |
-| Static IR drop | 1% partition, 2% top | 0.50% partition | saloum_lane_signoff_2 |
+| Placed cells | about 208,000 | about 261,000 (8 x 27,274 routed + 42,938 placed at the top before its clock tree) | saloum_lane_signoff_3, saloum_top_2 |
+| Utilization | 58% partition, 52% top | 70.23% partition (routed; 62.3% placed) | saloum_lane_signoff_3 |
+| SLVT share | at most 25% | 6.64% partition | saloum_lane_signoff_3 |
+| Hold buffers | under 8% partition, 10% top | 6.87% partition | saloum_lane_signoff_3 |
+| Insertion and skew, partition | core_clk 230 ps budget (600 ps in all), lane_clk 350 ps, skew 80 ps | core_clk 312 / 39 ps, lane_clk 248 / 36 ps, acq_clk 144 / 7 ps | saloum_lane_signoff_3 |
+| Scheduled offsets | within 150 ps, routed arrivals within 25 ps | partition: 5 groups, -16 to +25 ps, routed arrivals within 17.9 ps; top: 16 SRAM groups, -48 to -65 ps, built within 15 ps at the tree | saloum_lane_signoff_3, saloum_top_2 |
+| Scan chains | about 500 flops, one domain each | partition: 8 chains, 67 to 325 flops, shift simulation passes on the routed netlist; top: 24 chains, 463 to 532 flops | saloum_lane_signoff_3, saloum_top_2 |
+| Global route overflow, top (R6) | none | none; spine 49.9%, macro columns 53.6% and 61.0%, channel 47.3% | saloum_top_2 |
+| Router markers | 0 | partition 0 | saloum_lane_signoff_3 |
+| Static IR drop | 1% partition, 2% top | 0.50% partition | saloum_lane_signoff_3 |
 | Elastic-buffer drift without a flag | plus and minus 3 ns (plan review) | at least 1 ns late and 2 ns early by derivation | doc/specification.rst, Elastic buffer |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_2, CI |
-| Coverage | 90% of lines and branches | 100% and 100% at the partition | saloum_lane_signoff_2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_3, CI |
+| Coverage | 90% of lines and branches | passes at both levels in CI | CI |
 
 ## Tools
 
@@ -45,6 +47,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only `
 | `scripts/run_bench.sh [test ...]` | The top-level testbench in Verilator |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model |
 | `scripts/test_checks.sh` | Shows each own check failing on a bad input |
+| `scripts/layout_picture.py GDS PNG` | The layout picture of a level, as committed in `runs/` |
 
 `build/` may be a link to a cache folder. A stage is rebuilt when the content of its inputs changes.
 
@@ -54,6 +57,10 @@ The specification is in `doc/`: `specification.rst` (design, budgets, floorplan,
 
 ## Status
 
-Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve runs, all passing), constraints of both levels and modes, synthesis, floorplan, power grid and placement of both levels, scan, clock trees with the scheduled offsets, routing, GDS and views of the partition, two full sign-off runs of the partition, the skew schedule of both levels from placed timing, and the own check scripts.
+The RTL is frozen at commit ec438e8, the last change to `rtl/` (specification, introduction).
 
-Open: the partition's misses in `signoff/pending` (input-port setup, one chain head in shift hold, the scan_clk port buffer, the scan_out budget, utilization and core_clk insertion), the plus and minus 3 ns drift of the plan review, which is beyond an eight-entry buffer (`drift_review`, a listed miss), the top's routing, GDS and full sign-off run, flat timing across the hierarchy, and RTL freeze. The top's own logic is about twice its estimate. Three top mutants in the main draw and four in the control draw survive; runs/bench_mutants.rst names them and why no run sees them.
+Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve runs, all passing), constraints of both levels and modes, synthesis, floorplan, power grid and placement of both levels, scan, clock trees with the scheduled offsets at both levels, routing, GDS and views of the partition, three full sign-off runs of the partition, the top's global route without overflow, the skew schedule of both levels from placed timing, and the own check scripts.
+
+Open: the partition's misses in `signoff/pending` (input-port setup, acq_in hold at three endpoints, three chain heads in shift hold, the scan_clk port buffer, utilization and core_clk insertion), the plus and minus 3 ns drift of the plan review, which is beyond an eight-entry buffer (`drift_review`, a listed miss), the top's core_clk tree (up to 142 ps of skew at FF between registers of one unit, which hold repair could not cover), the top's detailed-route markers, and a routing ECO stage. The top's own logic is about twice its estimate. Three top mutants in the main draw and four in the control draw survive; runs/bench_mutants.rst names them and why no run sees them.
+
+Build notes: stage hashes were written again by hand where a committed change could not alter a stage's result (a setting read only by a later stage, the partition abstract's 12 nm obstruction change under the top's floorplan); runs/saloum_top_2.rst lists them.
