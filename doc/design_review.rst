@@ -49,7 +49,7 @@ Plan review
      - core_clk budgets of 330 + 250 ps reached 609 ps with the 5% late derate, over the 600 ps limit. A partition skew of 80 ps left 20 ps for the spread of the top tree, less than OCV alone on 280 ps of unshared branch.
      - high
      - Budgets of 310 + 230 ps (567 ps with the derate), skew of 50 ps in a partition and 50 ps at the partition pins, core offsets early only and lane offsets at most 30 ps late.
-     - ``scripts/check_clock_tree.tcl`` on the routed trees at SS with the late derate and offsets taken out. Partition (runs/, record Third full sign-off run of the partition): skew 36 ps on lane_clk and 39 ps on core_clk, lane_clk insertion 248 ps; core_clk insertion 312 ps, over the 230 ps budget and listed open. Top, on its clock-tree database with placement parasitics (runs/, record Second clock tree, routing and sign-off of the top): core_clk skew 178 ps among the top's own registers, partition pins at up to 332 ps (over 310) with a spread of 49.6 ps, acq_clk pin spread 70.6 ps (over 50); these are open. The routed top and flat figures are in the same record
+     - ``scripts/check_clock_tree.tcl`` on the routed trees at SS with the late derate and offsets taken out. Partition (runs/, record Third full sign-off run of the partition): skew 36 ps on lane_clk and 39 ps on core_clk, lane_clk insertion 248 ps; core_clk insertion 312 ps, over the 230 ps budget and listed open. Top, on its clock-tree database with placement parasitics (runs/, record Second clock tree, routing and sign-off of the top): core_clk skew 177.8 ps among the top's own registers (over 100), partition pins at up to 333.5 ps (over 310) with a spread of 51.0 ps (over 50), acq_clk pin spread 71.3 ps (over 50); these are open. The routed top and flat figures are in the same record
    * - R8
      - One offset served SS setup and FF hold, but an offset built from buffers is about half as large at FF. The macro input hold (55 ps with the derate) then failed by about 16 ps on 1,176 pins after the schedule had been called feasible.
      - high

@@ -48,6 +48,8 @@ with 4,542 hold buffers (8,328 in the first run, most of them on the acq_in nets
 
 The core_clk hold misses are register paths inside the top with up to 142 ps of skew at FF (u_peak_finder/g_row[5].head[8] at 293.5 ps to u_peak_finder/read_data[8] at 435.6 ps), which hold repair left with RSZ-0064. The top tree's core_clk skew is the cause and is open.
 
+``scripts/check_clock_tree.tcl`` on this tree (SS, late derate, offsets out, placement parasitics) fails on four items: core_clk skew 177.8 ps among the top's own registers (296.7 to 474.5 ps, against 100), core_clk at the partition pins up to 333.5 ps (against 310) with a spread of 51.0 ps (against 50), and an acq_clk pin spread of 71.3 ps (against 50). The tree builder's latency balancing put 94 delay buffers on core_clk, eleven of them ahead of the partition pins, and the clock mux at the root (an AO21x1) takes 87 ps.
+
 The shift-mode hold pass took the top from −107.2 ps (SS) and −69.0 ps (FF) to +7.9 and +4.0 ps.
 
 Global route (R6)
