@@ -105,4 +105,9 @@ Run on the routed partition with the commands of the ``signoff`` target in the M
    * - scan shift simulation of the routed netlist
      - PASS, 8 chains
 
-A routing ECO stage, which buffers scan_clk and repairs shift and functional hold and setup on extracted parasitics before an incremental route, was drafted and tried on a copy of the previous routed partition. Its shift round added 66 hold buffers and its functional round 324 cells and 43 resizes, but the trial was stopped in detailed routing to give the machine to the top's route, so its timing after the ECO was never read and no ECO stage is in the flow.
+A routing ECO stage was drafted and tried on a copy of the previous routed partition (the build of 3c1da6a, timed against the constraints of f7d2966). It buffers scan_clk, repairs shift hold, then setup and functional hold, on extracted parasitics, one mode a session, and routes the changes. On its estimate the repair closed every miss (setup +5.8 ps at SS, hold +2.2 ps at FF, shift hold +6.0 ps at FF) with 391 new cells and 43 resizes, 39 of them threshold-voltage swaps. One run routed the changes to 0 violations in about an hour but stopped on a script error before it timed the result, and the run after the fix was stopped at the router's ninth iteration to give the machine to the top's route. No timing after the ECO was read, and the stage is not in the flow.
+
+The trial also found two faults of the flow that this run carries:
+
+* OpenSTA passes no clock edge through a clock gate whose SE is held at 1, as the kit's Liberty conditions the gate's output arcs, so every flow stage leaves the gated registers untimed in shift (2,834 hold endpoints instead of 4,819). Sign-off times them, which is why the shift-mode hold pass never saw the chain heads that sign-off reports.
+* ``repair_timing -hold`` stops after one pass whenever it backs a buffer out; a second call took FF hold from −38.6 to −0.4 ps on the trial database. Each stage calls it once.
