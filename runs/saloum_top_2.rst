@@ -78,6 +78,11 @@ The global route had no overflow, before and after repair (25.8% and 26.2% of th
 
 The track use of the trunk across the spine was not measured on this route, since the stage writes no guide file.
 
+Detailed route
+--------------
+
+The first full detailed route ran on 8 threads while the partition was routed beside it. Its first iteration took 42 minutes, and from the eighth iteration on it stood at 99 markers (76 M6 shorts, 20 M6 spacing, 2 M4 spacing, one M7 short), each iteration taking about three minutes. It was stopped, and ``flow/saloum.tcl`` now ends the top's route after its fifth iteration on 14 threads. That route took 62 minutes and left 121 markers: 79 shorts and 24 spacing markers on M6, and 18 on M2, M4, V4, M5 and M7. Every marker lies on the partitions' east edge, at x = 121.1 to 121.3 µm, between the top's nets into the partition pins there (acq_through, lag_data, scan_in, dump_data, cfg_data and others) and the top's VDD M6 straps that run along that edge. The router cannot move either, so the cure is in the floorplan or the grid (straps clear of the partition pin column), and it is open.
+
 Stage hashes written by hand
 ----------------------------
 
