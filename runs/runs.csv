@@ -21,3 +21,4 @@ saloum_lane_route_7,saloum_lane,global_route,-14.0,-138.7,2.8,0,,
 saloum_lane_signoff_3,saloum_lane,final,-39.0,-233.8,0.5,0,0,3450.6
 saloum_top_2,saloum,cts,-8.8,-232.0,-58.5,,,
 saloum_top_2,saloum,global_route,-19.1,-271.8,-74.0,0,,
+saloum_top_2,saloum,final,-13.8,-66.9,-7.5,0,121,7430.6

@@ -83,6 +83,84 @@ Detailed route
 
 The first full detailed route ran on 8 threads while the partition was routed beside it. Its first iteration took 42 minutes, and from the eighth iteration on it stood at 99 markers (76 M6 shorts, 20 M6 spacing, 2 M4 spacing, one M7 short), each iteration taking about three minutes. It was stopped, and ``flow/saloum.tcl`` now ends the top's route after its fifth iteration on 14 threads. That route took 62 minutes and left 121 markers: 79 shorts and 24 spacing markers on M6, and 18 on M2, M4, V4, M5 and M7. Every marker lies on the partitions' east edge, at x = 121.1 to 121.3 µm, between the top's nets into the partition pins there (acq_through, lag_data, scan_in, dump_data, cfg_data and others) and the top's VDD M6 straps that run along that edge. The router cannot move either, so the cure is in the floorplan or the grid (straps clear of the partition pin column), and it is open.
 
+Routed top
+----------
+
+``make top-all SKIP_PARTITION=1`` finished, streamed and wrote the views of the routed top. Its final report, on extracted parasitics with the rebuilt partition's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup, SS
+     - Hold, FF
+   * - core_clk
+     - −13.8 ps
+     - −7.5 ps
+   * - acq_clk
+     - −9.4 ps
+     - +4.6 ps
+
+with a TNS of −67 ps, 46,552 cells (7,431 µm²) and 7,121 hold buffers. The acq_in hold misses of the tree stage are gone with the partition's new views.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/saloum.toml -j 10 --record`` ran on the routed top, with the rebuilt partition's LEF, GDS and Liberty views. Its failures, each now a row of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - crossings
+     - ten reset crossings with no [[crossing]] entry (core_rst_n, acq_rst_n, lane_rst_n0 to 7)
+   * - macros
+     - the partition's LEF differs from the one the top was routed with (12 nm on the obstructions)
+   * - parasitics
+     - 1,576 nets without parasitics, the abutting port nets
+   * - electrical
+     - clock slew up to 697 ps at the root muxes; 1,633 ports without a buffer
+   * - slack
+     - setup −20.8 ps (48 endpoints), acq_out setup −3.1 ps, hold −7.5 ps at FF (76), shift hold −158.8 ps at SS
+   * - lvs
+     - 32 shorts, at the router's markers
+   * - routing
+     - 121 rule markers on the partitions' east pin edge
+   * - ir
+     - 3.92% static drop against 2%
+
+Bench (25 items), coverage, equivalence, structure, placement, grid, corners, power, RTL and gate-level simulation passed.
+
+Own checks and flat timing
+--------------------------
+
+Run with the commands of the ``signoff`` target in the Makefile, on the routed top and the rebuilt partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hold buffers (10%)
+     - PASS, 6.99% of cell area, 7,121 buffers
+   * - SLVT share (25%)
+     - PASS, 0.95%
+   * - utilization (52%)
+     - FAIL, 55.88%; widest channel 6.1 µm
+   * - floorplan and chains (clock-tree database)
+     - PASS, 24 top chains of 463 to 532 flops and 64 partition chains
+   * - clock tree, top
+     - FAIL: core_clk skew 204.1 ps, insertion 703.8 ps, partition pins up to 439.1 ps with a 67.5 ps spread, acq_clk pin spread 92.6 ps
+   * - clock tree, flat
+     - FAIL: core_clk skew 233.9 ps and insertion 733.5 ps, acq_clk skew 131.0 ps; lane_clk 219.7 ps and 35.8 ps
+   * - scheduled arrivals
+     - FAIL: the 16 SRAM groups within 24.8 ps, but 22 lag_bus registers (offset 0) 25.1 to 32.5 ps early
+   * - flat timing (both netlists and SPEFs)
+     - FAIL: func setup +1.7 ps at SS, func hold −20.2 ps at FF (593 endpoints), shift hold −14.6 ps (150 endpoints)
+
+The routed parasitics put the top's core_clk tree about 230 ps later than the placement estimate did, and it skews its own registers by up to 204 ps; that tree is the main open item of the top.
+
 Stage hashes written by hand
 ----------------------------
 
