@@ -129,8 +129,20 @@ Full sign-off run
      - 121 rule markers on the partitions' east pin edge
    * - ir
      - 3.92% static drop against 2%
+   * - drc
+     - 66 M6 spacing and bend markers, at the same edge
+   * - clocks
+     - port-register skew 99.3 ps on core_clk (50) and 49.6 ps on acq_clk (40); clock slew 68.5 ps at TT (60)
+   * - constrained
+     - the partitions' clock pins have no clock in shift, since the partition's views are written from func
+   * - levels
+     - the partition's own run fails
 
-Bench (25 items), coverage, equivalence, structure, placement, grid, corners, power, RTL and gate-level simulation passed.
+It took 48 minutes and ended::
+
+    SIGNOFF FAIL saloum (not signed off): 17 passed; failed: crossings, macros, routing, ir, drc, lvs, parasitics, slack, clocks, electrical, constrained, levels
+
+Bench (25 items), mutants, coverage, equivalence, structure, placement, grid, sdc, exceptions, corners, power, RTL and gate-level simulation passed. The static power of the top reads 180.8 mW with each partition counted at its own 12.3 mW.
 
 Own checks and flat timing
 --------------------------
@@ -156,6 +168,8 @@ Run with the commands of the ``signoff`` target in the Makefile, on the routed t
      - FAIL: core_clk skew 233.9 ps and insertion 733.5 ps, acq_clk skew 131.0 ps; lane_clk 219.7 ps and 35.8 ps
    * - scheduled arrivals
      - FAIL: the 16 SRAM groups within 24.8 ps, but 22 lag_bus registers (offset 0) 25.1 to 32.5 ps early
+   * - scan shift simulation (top and partition netlists)
+     - PASS, 88 chains up to 532 flops, each of the length its chain report gives
    * - flat timing (both netlists and SPEFs)
      - FAIL: func setup +1.7 ps at SS, func hold −20.2 ps at FF (593 endpoints), shift hold −14.6 ps (150 endpoints)
 
