@@ -64,6 +64,6 @@ The RTL is frozen at commit ec438e8, the last change to `rtl/` (specification, i
 
 Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve runs, all passing), constraints of both levels and modes, synthesis, floorplan, power grid and placement of both levels, scan, clock trees with the scheduled offsets at both levels, routing, GDS and views of the partition, three full sign-off runs of the partition, the top's routing, GDS, views and first full sign-off run, flat timing across the hierarchy, the skew schedule of both levels from placed timing, and the own check scripts.
 
-Open: the partition's misses in `signoff/pending` (input-port setup, acq_in hold at three endpoints, three chain heads in shift hold, the scan_clk port buffer, utilization and core_clk insertion), the plus and minus 3 ns drift of the plan review, which is beyond an eight-entry buffer (`drift_review`, a listed miss), the top's core_clk tree (up to 142 ps of skew at FF between registers of one unit, which hold repair could not cover), the top's misses in `signoff/pending` (the router's markers and LVS shorts on the partitions' east pin edge, setup and hold, reset crossings, clock slew at the root muxes, IR drop, utilization), the top's detailed-route markers, a routing ECO stage (a draft closed the partition's misses on its estimate but was not run to the end), and two flow faults that the draft found: gated registers go untimed in shift in every flow stage, and hold repair stops after one pass (runs/saloum_lane_signoff_3.rst). The top's own logic is about twice its estimate. Three top mutants in the main draw and four in the control draw survive; runs/bench_mutants.rst names them and why no run sees them.
+Open: the partition's misses in `signoff/pending` (input-port setup, acq_in hold at three endpoints, three chain heads in shift hold, the scan_clk port buffer, utilization and core_clk insertion), the plus and minus 3 ns drift of the plan review, which is beyond an eight-entry buffer (`drift_review`, a listed miss), the top's core_clk tree (204 ps of skew among its own registers and 703.8 ps of insertion on the routed top), the top's misses in `signoff/pending` (the router's markers, DRC and LVS shorts on the partitions' east pin edge, setup and hold in both modes, reset crossings, clock slew and port-register skew, the partitions' clock pins in shift, IR drop, utilization), a routing ECO stage (a draft closed the partition's misses on its estimate but was not run to the end), and two flow faults that the draft found: gated registers go untimed in shift in every flow stage, and hold repair stops after one pass (runs/saloum_lane_signoff_3.rst). The top's own logic is about twice its estimate. Three top mutants in the main draw and four in the control draw survive; runs/bench_mutants.rst names them and why no run sees them.
 
 Build notes: stage hashes were written again by hand where a committed change could not alter a stage's result (a setting read only by a later stage, the partition abstract's 12 nm obstruction change under the top's floorplan); runs/saloum_top_2.rst lists them.
