@@ -47,11 +47,15 @@ else \
 fi
 endef
 
+# OpenSTA lets no clock edge through an ICG whose SE is held at 1, so every gated register went untimed in shift;
+# the flow's copies of the sequential views drop that condition from the GCLK arcs, as sign-off does
 kit:
 	@mkdir -p $(BUILD)/kit
 	@for lib in $(KIT_LIBS); do \
 		name=$$(basename $$lib .gz); \
-		[ -f $(BUILD)/kit/$$name ] || { case $$lib in *.gz) gunzip -c $$lib ;; *) cat $$lib ;; esac > $(BUILD)/kit/$$name; }; \
+		[ -f $(BUILD)/kit/$$name ] || { case $$lib in *.gz) gunzip -c $$lib ;; *) cat $$lib ;; esac \
+			| sed -e '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' > $(BUILD)/kit/$$name; }; \
+		case $$name in *_SEQ_*) ! grep -q 'when : "(ENA)' $(BUILD)/kit/$$name || { echo "ICG condition left in $$name"; exit 1; } ;; esac; \
 	done
 
 synth: kit

@@ -29,22 +29,12 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# the fastest mean insertion of a clock over the loaded corners, 0 before the tree
-proc fastest_insertion {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict size $means]} {
-    return 0.0
-  }
-  return [sta::time_sta_ui [tcl::mathfunc::min {*}[dict values $means]]]
-}
-
 # samples, lane_clk0 to lane_clk7
-# each digitizer launches its samples from its own copy of lane_clkN, so hold counts from the port edge and the mean insertion is taken back out of the minimum delay
+# each digitizer launches its samples from the lane_clkN edge that it forwards, so they are timed from the clock at the port
 foreach lane $lanes {
-  set clock [at_mean_arrival lane_clk$lane]
   set samples [get_ports "lane_data$lane\[*\] lane_valid$lane"]
-  set_input_delay {*}$clock -max 350 $samples
-  set_input_delay {*}$clock -min [expr {-[fastest_insertion lane_clk$lane]}] $samples
+  set_input_delay -clock lane_clk$lane -max 350 $samples
+  set_input_delay -clock lane_clk$lane -min 0 $samples
 }
 
 # lane resets, asynchronous to every clock

@@ -22,14 +22,13 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # samples, lane_clk
-set lane [at_mean_arrival lane_clk]
+# the digitizer launches the samples from the lane_clk edge that it forwards, so they are timed from the clock at the
+# port; the top's strip gives data and clock one buffer each ahead of this partition, and the budget takes their
+# difference in delay (data less clock), which is 0 until the routed top measures it
+set strip_skew 0
 set samples [get_ports {lane_data[*] lane_valid}]
-set_input_delay {*}$lane -max 350 $samples
-# the digitizer launches the samples from its own copy of lane_clk, so hold counts from the port edge and the mean insertion is taken back out of the minimum delay
-# with several corners loaded the fastest insertion is used, which is exact at the corner where hold binds
-lassign [::clock_arrival::measure lane_clk] name pins means
-set insertion [expr {[dict size $means] ? [sta::time_sta_ui [tcl::mathfunc::min {*}[dict values $means]]] : 0.0}]
-set_input_delay {*}$lane -min [expr {-$insertion}] $samples
+set_input_delay -clock lane_clk -max [expr {350 + $strip_skew}] $samples
+set_input_delay -clock lane_clk -min 0 $samples
 
 # lane reset, asynchronous to every clock
 set_input_delay {*}$lane 0 [get_ports lane_rst_n]

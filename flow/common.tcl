@@ -125,3 +125,20 @@ proc check_supplies {} {
     error "$open supply pins are unconnected"
   }
 }
+
+# hold repair
+# one call of repair_timing -hold stops after a single pass and leaves endpoints that a second pass mends,
+# so it is called again until a pass gains less than a picosecond of worst or total slack
+proc repair_hold {margin percent} {
+  set worst [sta::worst_slack -min]
+  set total [sta::total_negative_slack -min]
+  for {set pass 1} {$pass <= 6 && $worst < 0} {incr pass} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    set next_worst [sta::worst_slack -min]
+    set next_total [sta::total_negative_slack -min]
+    puts [format "hold pass %d: worst %.1f ps, total %.1f ps" $pass $next_worst $next_total]
+    if {$next_worst - $worst < 1.0 && $next_total - $total < 1.0} break
+    set worst $next_worst
+    set total $next_total
+  }
+}

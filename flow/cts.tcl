@@ -17,6 +17,22 @@ puts $channel [join $lines "\n"]
 close $channel
 read_constraints $flow_sdc
 
+# test clock muxes
+# synthesis maps each mux to its smallest AND-OR gate, which drove the tree's root at 55 to 90 ps with up to
+# 93 ps of slew; the gate that passes the functional clock takes the double drive in SLVT and is kept from repair
+set block [ord::get_db_block]
+set sized_muxes 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_\w*mux/} [$inst getName]] || ![string match AO21x1_* [[$inst getMaster] getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
+  set_dont_touch [get_cells [$inst getName]]
+  incr sized_muxes
+}
+if {$sized_muxes == 0} {
+  error "no clock mux gate found"
+}
+puts "clock mux gates sized: $sized_muxes"
+
 # memory clock pins
 # the tree builder would put the SRAMs on a macro tree of their own, clocked apart from the registers,
 # so their clock pins stay off the net while the trees are built and join the nearest register leaf afterwards
@@ -102,7 +118,7 @@ report_clock_skew -hold -digits 1
 # repair
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

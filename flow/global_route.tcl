@@ -21,7 +21,7 @@ global_route -congestion_iterations 50 -critical_nets_percentage 0 -verbose \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -critical_nets_percentage 0 -verbose \

@@ -1,22 +1,21 @@
 # outline
-# utilization counts the synthesized cells, scan flops included, over the whole outline
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# sized for the routed cell area that the utilization check counts, taps and end caps included
+# each count is rounded before its ceiling, since the quotient of an exact multiple can land just above it
+proc steps {length step} {
+  return [expr {int(ceil(round($length / $step * 1e6) / 1e6))}]
 }
+set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
-set outline [expr {$cell_area / $utilization}]
-set width [expr {ceil(sqrt($outline * $aspect) / $site_width) * $site_width}]
-set height [expr {ceil($outline / $width / $row_height) * $row_height}]
+set outline [expr {$routed_cell_area / $utilization}]
+set height [expr {[steps [expr {sqrt($outline / $aspect)}] $row_height] * $row_height}]
+set width [expr {[steps [expr {$outline / $height}] $site_width] * $site_width}]
 lassign $core_margin margin_x margin_y
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
-puts [format "outline %.3f x %.3f um, cell area %.1f um2, utilization %.3f" \
-  $width $height $cell_area [expr {$cell_area / ($width * $height)}]]
+puts [format "outline %.3f x %.3f um, %.1f um2 for %.1f um2 of routed cells" \
+  $width $height [expr {$width * $height}] $routed_cell_area]
 source $platform/openRoad/make_tracks.tcl
 
 # pins

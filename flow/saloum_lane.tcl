@@ -8,8 +8,10 @@ set abc_delay 750
 
 # floorplan
 set floorplan_script flow/lane_floorplan.tcl
+# routed cell area of the first full build (record saloum_lane_signoff_3), as the utilization check counts it
+set routed_cell_area 3468.0
 set utilization 0.58
-set aspect [expr {116.0 / 39.0}]
+set aspect [expr {131.0 / 45.6}]
 set core_margin {0.54 0.27}
 set west_ports {^lane_ ^acq_in}
 set pin_layers {M4 M6}

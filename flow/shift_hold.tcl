@@ -27,7 +27,7 @@ set channel [open $report w]
 foreach corner [dict keys $corners] {
   puts $channel [format "before repair: shift hold %-3s %s ps, setup %s ps" $corner [worst min $corner] [worst max $corner]]
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

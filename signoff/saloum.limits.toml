@@ -45,6 +45,7 @@ uncertainty_ns = [0.008, 0.030]
 name = ["lane_data*", "lane_valid*"]
 modes = ["func"]
 input_ns = [0.0, 0.35]
+against = "pin"
 
 [[timing.port]]
 name = ["acq_in_*"]
@@ -70,3 +71,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_search_cycles"
 max = 17408
+
+[[goal]]
+figure = "die_area_um2"
+max = 80000

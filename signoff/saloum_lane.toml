@@ -19,6 +19,7 @@ sdc = ["constraints/saloum_lane_shift.sdc"]
 name = ["lane_data*", "lane_valid"]
 modes = ["func"]
 input_ns = [0.0, 0.35]
+against = "pin"
 
 [[timing.port]]
 name = ["acq_in*"]
