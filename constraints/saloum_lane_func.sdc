@@ -31,6 +31,7 @@ set_input_delay -clock lane_clk -max [expr {350 + $strip_skew}] $samples
 set_input_delay -clock lane_clk -min 0 $samples
 
 # lane reset, asynchronous to every clock
+set lane [at_mean_arrival lane_clk]
 set_input_delay {*}$lane 0 [get_ports lane_rst_n]
 # the lane reset is asserted asynchronously and meets lane_clk only in its synchronizer, so it is bounded instead of timed
 set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_rst_n]
