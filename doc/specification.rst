@@ -318,7 +318,7 @@ Clocks and modes
 
 The ten functional clocks are asynchronous to each other. ``core_clk`` and the lane clocks come from one frequency reference, so an elastic buffer sees phase drift only, and a frequency offset shows as a buffer flag.
 
-There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1, and a clock mux (``clock_mux``) at the root of every domain selects ``scan_clk``. Each partition has its own ``scan_clk`` port and muxes for its ``lane_clk``, ``core_clk`` and ``acq_clk``. The muxes are not glitch-free, so the mode is changed only with every reset asserted. Each level has its own constraints for each mode.
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1, and a clock mux (``clock_mux``) at the root of every domain selects ``scan_clk``. Each partition has its own ``scan_clk`` port and muxes for its ``lane_clk``, ``core_clk`` and ``acq_clk``. At the top, the partitions' ``core_clk`` and ``acq_clk`` pins are fed after the top's own muxes, so one tree serves each clock at both levels and those pins carry ``scan_clk`` in ``shift``. Each ``lane_clkN`` goes straight to the mux of its partition. The muxes are not glitch-free, so the mode is changed only with every reset asserted. Each level has its own constraints for each mode.
 
 Clock gates (``clock_gate`` on ICGx2) enable the capture, shifter, broadcast, bank and peak registers only in the cycles that load them, and the lag-product row during a pass. Their test enable is ``scan_en``, so every gated register shifts in ``shift``.
 
