@@ -168,6 +168,7 @@ signoff:
 	$(call check,floorplan saloum,BUILD=$(TOP) LEVEL=saloum ODB=$(TOP)/cts.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,flat timing,TOP=saloum NETLISTS="$(TOP)/final.v $(LANE)/final.v" MODES="func=constraints/saloum_func.sdc shift=constraints/saloum_shift.sdc" TOP_SPEF_SS=$(TOP)/final.spef TOP_SPEF_FF=$(TOP)/final.spef PARTITION_SPEF_SS=$(LANE)/final.spef PARTITION_SPEF_FF=$(LANE)/final.spef sta -exit scripts/flat_timing.tcl)
 	$(call check,scan shift saloum_lane,SCAN_BUILD=$(LANE)/scan_shift scripts/scan_shift_sim.sh $(LANE)/final.v saloum_lane $(LANE)/scan_chains.csv)
+	$(call check,scan entry saloum_lane,SCAN_ENTRY_BUILD=$(LANE)/scan_entry scripts/scan_entry_sim.sh $(LANE)/final.v $(LANE)/scan_chains.csv)
 	cat $(TOP)/final.v $(LANE)/final.v > $(TOP)/final_with_partitions.v
 	{ cat $(TOP)/scan_chains.csv; for lane in 0 1 2 3 4 5 6 7; do awk -F, -v lane=$$lane 'NR > 1 { print lane * 8 + $$1 "," $$2 }' $(LANE)/scan_chains.csv; done; } > $(TOP)/scan_chains_with_partitions.csv
 	$(call check,scan shift saloum,SCAN_BUILD=$(TOP)/scan_shift scripts/scan_shift_sim.sh $(TOP)/final_with_partitions.v saloum $(TOP)/scan_chains_with_partitions.csv)

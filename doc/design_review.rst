@@ -64,7 +64,7 @@ Plan review
      - Changing ``test_mode`` with clocks running glitches the clock muxes, which are not glitch-free, and corrupts registers in both modes.
      - medium
      - The mode is changed only with every reset asserted.
-     - planned: scan shift simulation through every chain, entered from ``func`` in reset
+     - ``scripts/scan_entry_sim.sh`` on the routed partition netlist, run by ``make signoff``. It checks the pass-through stage, the lag-product row and the lane in ``func``, asserts every reset, raises ``test_mode`` and ``scan_en``, shifts a pattern through the eight chains against the lengths in the chain report, returns to ``func`` under reset and checks the three units again. It passes on the partition build of f7d2966 (chains of 67 to 325 flip-flops, no wrong bit) and fails with a wrong length in the chain report, with the test enable of one accumulator gate tied low (113 wrong bits on chain 6), and when the mode returns to ``func`` after the resets are released (wrong error words and dump words). The top's own chains are shifted only by the scan shift simulation, with the resets released
    * - L3
      - An offset on the phase register applies at both ends of its own path through the three-operand add, so the schedule cannot help that path.
      - medium
@@ -74,7 +74,7 @@ Plan review
      - A 48-bit sum that passed its limit would wrap, and a peak could change sign with no report.
      - medium
      - Sums saturate and set a sticky overflow flag of their bank.
-     - planned: ``test=workload`` with one bank preloaded near the limit
+     - ``test=bank_limit`` (``scripts/run_bench.sh bank_limit``, in CI), built with ``tb/bank_limit_tb.sv``, which writes the bank memories because the sign-off bench may not reach inside the design. From the captured block, bank 2 is preloaded to end a search one count past each limit, and bank 5 to end exactly on each limit and three counts below the upper one. Every sum of both banks, the peaks and the bank flags in the done and status packets are checked after that search, after a second search that takes bank 5 past its limits, and after ``CLEAR``. The bench's preload rule and saturating sums are first checked against the model's limit case of the workload blocks. The run fails on a bank that wraps instead of saturating
    * - L5
      - ``acq_clk`` had no entry point or tree, so the pass-through stages in the partitions had no defined insertion.
      - low

@@ -76,6 +76,42 @@ def write_sums(name, streams):
             out.write("%016x\n" % ((value & m.MASK48) | lag << 48))
 
 
+def limit_preload(totals):
+    """A search from these sums ends one count past each 48-bit limit in bank
+    2 and exactly on each limit in bank 5, with lag 0 of the lane against
+    itself at the upper limit and the most negative total of the bank at the
+    lower one. Bank 5 also ends three counts below the upper limit at its
+    largest other total."""
+    preload = np.zeros((m.LANES, m.LANES, m.MAX_LAG), dtype=object)
+    cells = [(j, lag) for j in range(m.LANES) for lag in range(m.MAX_LAG)]
+    for bank, past in ((2, 1), (5, 0)):
+        upper = (bank, 0)
+        lower = min(cells, key=lambda cell: totals[bank][cell])
+        preload[bank][upper] = m.SUM_MAX - totals[bank][upper] + past
+        preload[bank][lower] = m.SUM_MIN - totals[bank][lower] - past
+        if bank == 5:
+            near = max([cell for cell in cells if cell not in (upper, lower)], key=lambda cell: totals[bank][cell])
+            preload[bank][near] = m.SUM_MAX - totals[bank][near] - 3
+    return preload
+
+
+def write_limit(name, streams):
+    """Preloads of banks 2 and 5 and their sums and flags after each of two
+    searches of the blocks starting at BLOCK_START."""
+    blocks = np.array([s[BLOCK_START:BLOCK_START + m.BLOCK_WORDS] for s in streams])
+    totals, _ = m.search(blocks)
+    preload = limit_preload(totals)
+    first, first_flags = m.search(blocks, preload.copy(), [False] * m.LANES)
+    second, second_flags = m.search(blocks, first.copy(), list(first_flags))
+    with open(os.path.join(ROOT, name, "limit.hex"), "w") as out:
+        for sums, flags in ((preload, None), (first, first_flags), (second, second_flags)):
+            for bank in (2, 5):
+                for n in range(m.LANES * m.MAX_LAG):
+                    out.write("%016x\n" % (int(sums[bank, n // m.MAX_LAG, n % m.MAX_LAG]) & m.MASK64))
+            if flags is not None:
+                out.write("%016x\n" % sum(1 << i for i in range(m.LANES) if flags[i]))
+
+
 def nrz_lane(length, idle, seed, config=None, **link):
     samples = np.vstack([idle_samples(idle, seed + 1000),
                          m.nrz_samples(length - idle, seed, **link)])
@@ -119,6 +155,7 @@ def main():
                 for i in range(m.LANES)]
     streams = write_case("workload", workload)
     write_sums("workload", streams)
+    write_limit("workload", streams)
 
     # loop response, one configuration per lane
     length = 1800

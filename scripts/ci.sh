@@ -42,6 +42,7 @@ step top_function signoff run signoff/saloum.toml --only lock,design,bench,mutan
 step lane_function signoff run signoff/saloum_lane.toml --only lock,design,bench,coverage -j 8 --out build/ci/lane_function
 step bench_sizes scripts/test_sizes.sh
 step drift_review scripts/run_bench.sh drift_review
+step bank_limit scripts/run_bench.sh bank_limit
 step reset_xcheck scripts/reset_xcheck.sh
 step skew_schedule scripts/test_skew_schedule.sh
 

@@ -719,6 +719,7 @@ module saloum_tb;
   bit peaks_valid;
   int search_count;
   logic [7:0] expect_invalid;
+  logic [7:0] expect_bank_overflow;
   logic [7:0] invalid_known;
   logic [7:0] lane_flag_mask;
 
@@ -726,6 +727,7 @@ module saloum_tb;
     logic [55:0] body;
     body = '0;
     body[55:48] = expect_invalid;
+    body[47:40] = expect_bank_overflow;
     body[39] = block_valid;
     if (with_count)
       body[31:16] = 16'(search_count);
@@ -749,10 +751,12 @@ module saloum_tb;
     for (int i = 0; i < lane_count; i++)
       for (int j = 0; j < lane_count; j++)
         for (int lag = 0; lag < lag_count; lag++) begin
-          total = 0;
+          total = sums[i][j][lag];
           for (int t = 0; t + lag < word_count; t++)
             total += longint'(block[i][t]) * longint'(block[j][t + lag]);
-          sums[i][j][lag] = saturate(sums[i][j][lag] + total);
+          if (total != saturate(total))
+            expect_bank_overflow[i] = 1;
+          sums[i][j][lag] = saturate(total);
         end
   endtask
 
@@ -774,6 +778,7 @@ module saloum_tb;
       for (int j = 0; j < lane_count; j++)
         for (int l = 0; l < lag_count; l++)
           sums[i][j][l] = 0;
+    expect_bank_overflow = '0;
     peaks_valid = 0;
     search_count = 0;
   endtask
@@ -793,6 +798,91 @@ module saloum_tb;
     for (int n = 0; n < lane_count * lane_count; n++)
       if (peak_beat(n) !== reference[LANES * LANES * MAX_LAG + n])
         fail($sformatf("bench peak routine differs from the model at pair %0d", n));
+    clear_expected();
+  endtask
+
+  // Banks preloaded near the 48-bit limits. The rule is the model's (limit
+  // case of model/gen_cases.py), applied to the totals of the block in hand:
+  // bank 2 ends one count past each limit, bank 5 exactly on each limit and
+  // three counts below the upper one at its largest other total.
+  localparam longint SUM_HIGH = (longint'(1) <<< (SUM_WIDTH - 1)) - 1;
+  localparam longint SUM_LOW = -(longint'(1) <<< (SUM_WIDTH - 1));
+  localparam logic [7:0] LIMIT_BANKS = 8'b0010_0100;
+
+  longint preload_sum [LANES][BANK_DEPTH];
+  logic [7:0] preload_banks;
+  int preload_serial = 0;
+  int preload_done = 0;
+
+  task automatic set_limit_preload();
+    longint totals [BANK_DEPTH];
+    int upper;
+    int lower;
+    int near;
+    int past;
+    for (int i = 0; i < lane_count; i++)
+      for (int a = 0; a < BANK_DEPTH; a++)
+        preload_sum[i][a] = 0;
+    preload_banks = LIMIT_BANKS;
+    for (int bank = 0; bank < lane_count; bank++) begin
+      if (!LIMIT_BANKS[bank])
+        continue;
+      past = (bank == 2) ? 1 : 0;
+      for (int a = 0; a < BANK_DEPTH; a++) begin
+        totals[a] = 0;
+        for (int t = 0; t + a % 32 < word_count; t++)
+          totals[a] += longint'(block[bank][t]) * longint'(block[a / 32][t + a % 32]);
+      end
+      upper = 32 * bank;
+      lower = 0;
+      for (int a = 1; a < BANK_DEPTH; a++)
+        if (totals[a] < totals[lower])
+          lower = a;
+      preload_sum[bank][upper] = SUM_HIGH - totals[upper] + past;
+      preload_sum[bank][lower] = SUM_LOW - totals[lower] - past;
+      if (bank == 5) begin
+        near = -1;
+        for (int a = 0; a < BANK_DEPTH; a++)
+          if (a != upper && a != lower && (near < 0 || totals[a] > totals[near]))
+            near = a;
+        preload_sum[bank][near] = SUM_HIGH - totals[near] - 3;
+      end
+    end
+    for (int i = 0; i < lane_count; i++)
+      if (LIMIT_BANKS[i])
+        for (int a = 0; a < BANK_DEPTH; a++)
+          sums[i][a / 32][a % 32] = preload_sum[i][a];
+  endtask
+
+  // the preload, then one and two searches, against the model's limit case
+  task automatic check_limit_routine(int start);
+    logic [63:0] reference [3 * 2 * BANK_DEPTH + 2];
+    int entry;
+    $readmemh({"tests/cases/", case_name, "/limit.hex"}, reference);
+    for (int i = 0; i < lane_count; i++)
+      for (int t = 0; t < word_count; t++)
+        block[i][t] = expect_memory[i * EXPECT_MEMORY + start + t][7:0];
+    clear_expected();
+    set_limit_preload();
+    entry = 0;
+    for (int step = 0; step < 3; step++) begin
+      if (step > 0)
+        add_search();
+      for (int i = 0; i < lane_count; i++)
+        if (LIMIT_BANKS[i])
+          for (int a = 0; a < BANK_DEPTH; a++) begin
+            if (64'(sums[i][a / 32][a % 32]) !== reference[entry])
+              fail($sformatf("bench limit routine differs from the model after %0d searches, bank %0d address %0d",
+                             step, i, a));
+            entry++;
+          end
+      if (step > 0) begin
+        if (64'(expect_bank_overflow) !== reference[entry])
+          fail($sformatf("bench overflow flags %b after %0d searches, the model has %h", expect_bank_overflow, step,
+                         reference[entry]));
+        entry++;
+      end
+    end
     clear_expected();
   endtask
 
@@ -1275,6 +1365,7 @@ module saloum_tb;
   localparam int DO_SUM_ROUTINE = 20;
   localparam int DO_ALL_RESETS = 21;
   localparam int DO_NULL = 22;
+  localparam int DO_LIMIT_ROUTINE = 23;
 
   int request_serial = 0;
   int request_done = 0;
@@ -1336,6 +1427,7 @@ module saloum_tb;
         DO_SUM_ROUTINE: check_sum_routine(int'(request_a));
         DO_ALL_RESETS: all_resets(request_time, request_a[0]);
         DO_NULL: null_after_reset();
+        DO_LIMIT_ROUTINE: check_limit_routine(int'(request_a));
         default: fail("unknown request");
       endcase
       request_done = request_serial;
@@ -2177,6 +2269,57 @@ module saloum_tb;
     read_configs();
   endtask
 
+  // A search on banks 2 and 5 preloaded near the limits of their sums, a
+  // second search that takes bank 5 past them, and CLEAR. The memories are
+  // written by the wrapper tb/bank_limit_tb.sv, so this run needs it.
+  task automatic preload_banks_now();
+    int waited;
+    waited = 0;
+    preload_serial++;
+    while (preload_done != preload_serial) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100) begin
+        fail("no bank preload: test=bank_limit runs only under tb/bank_limit_tb.sv");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic test_bank_limit();
+    longint captured;
+    int cycles;
+    request(DO_LOAD_CASE, 0, 0, 0, 0.0, "workload");
+    request(DO_LIMIT_ROUTINE, 400);
+    expect_lanes_default();
+    play_all(1);
+    wait_all(360);
+    do_capture(captured);
+    set_recorded(1, 5);
+    request(DO_CHECK_BLOCKS, 8'hFF, 8'h00);
+
+    set_limit_preload();
+    preload_banks_now();
+    do_search(cycles);
+    if (expect_bank_overflow !== 8'b0000_0100)
+      fail($sformatf("the preload set bank flags %b, planned 00000100", expect_bank_overflow));
+    read_covs(LIMIT_BANKS);
+    request(DO_READ_PEAKS);
+    stat(3'b000, 3'b110);
+
+    do_search(cycles);
+    if (expect_bank_overflow !== LIMIT_BANKS)
+      fail($sformatf("the second search set bank flags %b, planned %b", expect_bank_overflow, LIMIT_BANKS));
+    read_covs(LIMIT_BANKS);
+    request(DO_READ_PEAKS);
+
+    do_send(command(OP_CLEAR));
+    clear_expected();
+    stat(3'b001);
+    read_covs(8'b0010_0000);
+    stat(3'b000, 3'b110);
+  endtask
+
   // test_mode with scan_en low: every domain runs on scan_clk and each
   // register takes its functional input, so the pass-through bus moves on
   // scan_clk. The mode changes with every reset asserted.
@@ -2305,6 +2448,7 @@ module saloum_tb;
       "lanes": test_lanes();
       "lock": test_lock();
       "scan_capture": test_scan_capture();
+      "bank_limit": test_bank_limit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
