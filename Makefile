@@ -99,10 +99,12 @@ finish: detail_route
 gds: finish
 	$(call stage,final.gds,$(BUILD)/final.def flow/gds.py $(PARTITION_GDS),klayout -zz -r flow/gds.py -rd top=$(LEVEL) -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds -rd lefs="$(LEFS)" -rd streams="$(CELL_GDS) $(PARTITION_GDS)" -rd black_boxes="fakeram.*")
 
-views: finish
+# hand-off views of the level in $(BUILD)/views, with manifest.csv
+views: finish gds
 	$(call stage,$(LEVEL)_ss.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=ss $(OPENROAD) flow/views.tcl)
 	$(call stage,$(LEVEL)_ff.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=ff $(OPENROAD) flow/views.tcl)
 	$(call stage,$(LEVEL)_tt.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=tt $(OPENROAD) flow/views.tcl)
+	python3 scripts/write_views.py $(BUILD) $(LEVEL)
 
 # skew schedule from placed timing: group paths at SS (setup) and FF (hold), then the difference-constraint solution
 # the result is copied by hand to constraints/$(LEVEL)_skew_schedule.csv, which the clock tree stage builds
@@ -164,6 +166,7 @@ signoff:
 	$(call check,clock tree flat,NETLISTS="$(TOP)/final.v $(LANE)/final.v" TOP=saloum SDC_FILE=constraints/saloum_func.sdc SCOPE=flat TOP_SPEF=$(TOP)/final.spef PARTITION_SPEF=$(LANE)/final.spef SCHEDULE=$(TOP)/flat_skew_schedule.csv SKEW_LIMIT=100 INSERTION_LIMITS="core_clk=600 lane_clk*=350" sta -exit scripts/check_clock_tree.tcl)
 	$(call check,scheduled arrivals saloum_lane,ODB_FILE=$(LANE)/final.odb SDC_FILE=constraints/saloum_lane_func.sdc SCOPE=top SPEF=$(LANE)/final.spef SCHEDULE=constraints/saloum_lane_skew_schedule.csv $(OPENROAD) scripts/check_scheduled_arrivals.tcl)
 	$(call check,scheduled arrivals saloum,ODB_FILE=$(TOP)/final.odb SDC_FILE=constraints/saloum_func.sdc SCOPE=top SPEF=$(TOP)/final.spef SCHEDULE=constraints/saloum_skew_schedule.csv $(OPENROAD) scripts/check_scheduled_arrivals.tcl)
+	$(call check,sram slack saloum,ODB_FILE=$(TOP)/final.odb SDC_FILE=constraints/saloum_func.sdc SPEF=$(TOP)/final.spef $(OPENROAD) scripts/check_sram_slack.tcl)
 	$(call check,floorplan saloum_lane,BUILD=$(LANE) LEVEL=saloum_lane ODB=$(LANE)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,floorplan saloum,BUILD=$(TOP) LEVEL=saloum ODB=$(TOP)/cts.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,flat timing,TOP=saloum NETLISTS="$(TOP)/final.v $(LANE)/final.v" MODES="func=constraints/saloum_func.sdc shift=constraints/saloum_shift.sdc" TOP_SPEF_SS=$(TOP)/final.spef TOP_SPEF_FF=$(TOP)/final.spef PARTITION_SPEF_SS=$(LANE)/final.spef PARTITION_SPEF_FF=$(LANE)/final.spef sta -exit scripts/flat_timing.tcl)

@@ -14,7 +14,8 @@ proc fail {message} {
 }
 
 # utilization
-# repair may add seven points to the outline's target, and beyond that legalization starts to cost timing
+# the outline is sized for the routed cells, and the clock tree, hold buffers and repair of the first full build
+# added about eight points after placement, so a placed design stands below its target by up to twelve
 set cell_area 0.0
 set partition_area 0.0
 set cells {}
@@ -37,8 +38,8 @@ foreach inst [$block getInsts] {
 set region [expr {double([$die dx]) * [$die dy] - $partition_area}]
 set placed [expr {$cell_area / $region}]
 puts [format "utilization %.3f, target %.2f" $placed $utilization]
-if {$placed < $utilization - 0.01 || $placed > $utilization + 0.07} {
-  fail [format "utilization %.3f is outside %.2f to %.2f" $placed [expr {$utilization - 0.01}] [expr {$utilization + 0.07}]]
+if {$placed < $utilization - 0.12 || $placed > $utilization} {
+  fail [format "utilization %.3f is outside %.2f to %.2f" $placed [expr {$utilization - 0.12}] $utilization]
 }
 
 # scan flops

@@ -46,7 +46,9 @@ step bank_limit scripts/run_bench.sh bank_limit
 step reset_xcheck scripts/reset_xcheck.sh
 step skew_schedule scripts/test_skew_schedule.sh
 
-# the partition through global placement, then the early constraint checks of both levels
+# the partition through global placement and its floorplan check, then the early constraint checks of both levels
+# the top's floorplan check is left to make signoff, because the top's floorplan reads the routed partition's abstract,
+# which a clean build folder has only after the whole partition flow
 step lane_flow make ci-lane
 step lane_early signoff run signoff/saloum_lane.toml --early build/saloum_lane/global_place.odb -j 8 --out build/ci/lane_early
 step top_synth make top-synth

@@ -110,6 +110,14 @@ expect utilization_top pass env ODB_FILE=$work/top_column.odb KIND=top PARTITION
 expect utilization_channel fail env ODB_FILE=$work/top_wide.odb KIND=top PARTITION_MASTER=gcd $OPENROAD scripts/check_utilization.tcl
 expect utilization_no_partition error env ODB_FILE=$gcd/6_final.odb KIND=top PARTITION_MASTER=gcd $OPENROAD scripts/check_utilization.tcl
 
+# sram setup slack, on a block without memories
+sram() {
+  ODB_FILE=$gcd/6_final.odb SDC_FILE=$gcd/6_final.sdc "$@"
+}
+expect sram_no_memory fail sram env SPEF=$gcd/6_final.spef $OPENROAD scripts/check_sram_slack.tcl
+expect sram_other_spef error sram env SPEF=$cases/two_gcd.spef $OPENROAD scripts/check_sram_slack.tcl
+expect sram_no_spef error sram env SPEF=$work/none.spef $OPENROAD scripts/check_sram_slack.tcl
+
 # top regions, on a block with neither partitions nor memories
 expect regions_no_partition error env ODB_FILE=$gcd/6_final.odb $OPENROAD scripts/report_top_regions.tcl
 
