@@ -6,39 +6,42 @@ read_constraints constraints/${top}_func.sdc
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 # port buffers
-# every switching input and output meets a buffer of its own at the port; clock ports and the inputs held by case
-# analysis in func (test_mode, scan_en, scan_clk, scan_in) are left to buffer_ports' own rules, and scan_in gets
-# its buffer when the chains are stitched
-# at the top, a port that only meets the pins of the partition it abuts is left alone for the rest of the flow, since
-# a buffer there lands beyond the partition column and its net would cross the partition on the layers the partition
-# owns; the dont_touch is kept in the database, so that no later hold or setup repair buffers these nets either
-set block [ord::get_db_block]
-set partition_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set iterms [$net getITerms]
-  if {![llength $iterms]} continue
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set abutting 1
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    if {![[$inst getMaster] isBlock] || $pin_x < [$box xMin] || $pin_x > [$box xMax]} {
-      set abutting 0
-      break
+# every switching input and output meets a buffer of its own at the port; buffer_ports leaves the clock ports and the
+# inputs held by case analysis in func (test_mode, scan_en, scan_clk, scan_in), and scan_in gets its buffer when the
+# chains are stitched
+# at the top, each west port's buffer stands in the strip between its pin and the partition pin that it drives, the lane
+# clocks' a clock buffer placed by hand; a buffer beyond the partition column would take its net across the partition
+# on the layers that the partition owns
+if {[info exists strip_buffer]} {
+  set block [ord::get_db_block]
+  set west_terms {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $west_ports {
+      if {[regexp $pattern [$bterm getName]]} {
+        lappend west_terms $bterm
+        break
+      }
     }
   }
-  if {$abutting} {
-    lappend partition_nets [get_nets [$net getName]]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_name $source]
+    }
   }
+  set strip_x [expr {double([tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]) / [$block getDbUnitsPerMicron]}]
+  foreach bterm $west_terms {
+    set name [$bterm getName]
+    if {$name ni $clock_ports} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $strip_clock_buffer -location [list $strip_x $y] \
+      -buffer_name ${name}_buffer
+  }
+  buffer_ports -inputs -outputs -buffer_cell $strip_buffer
+} else {
+  buffer_ports -inputs -outputs
 }
-puts "ports that meet only the partition they abut: [llength $partition_nets]"
-if {[llength $partition_nets]} {
-  set_dont_touch $partition_nets
-}
-buffer_ports -inputs -outputs
 
 # repair
 estimate_parasitics -placement
@@ -49,6 +52,28 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# each west port meets exactly one cell, and that cell stands west of the partitions
+if {[info exists strip_buffer]} {
+  set column_west [[$block getDieArea] xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+      set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
+    }
+  }
+  set stray {}
+  foreach bterm $west_terms {
+    set iterms [[$bterm getNet] getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || [[$inst getMaster] isBlock] || [[$inst getBBox] xMax] > $column_west} {
+      lappend stray [$bterm getName]
+    }
+  }
+  puts "west ports [llength $west_terms], without a buffer of their own in the strip [llength $stray]"
+  if {[llength $stray]} {
+    error "[llength $stray] west ports have no buffer of their own in the strip, among them [lrange $stray 0 4]"
+  }
+}
 estimate_parasitics -placement
 write_db $build/detail_place.odb
 write_def $build/detail_place.def

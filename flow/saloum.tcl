@@ -14,6 +14,8 @@ set partition_lib [dict create ss $partition_build/${partition}_ss.lib ff $parti
 
 # floorplan
 set floorplan_script flow/top_floorplan.tcl
+# routed cell area of the first full build (record saloum_top_2), as the utilization check counts it
+set routed_cell_area 7580.0
 set utilization 0.52
 set west_ports {^lane_ ^acq_in_}
 set pin_layers {M4 M6}
@@ -24,6 +26,13 @@ set macro_channel 8.0
 set macro_halo 1.08
 set macro_pin_halo 3.24
 
+# west strip
+# every west port gets one buffer in a strip between the die edge and the partitions, the lane clocks a clock buffer
+set strip_buffer BUFx2_ASAP7_75t_L
+set strip_clock_buffer BUFx4f_ASAP7_75t_L
+# room between the buffer rows and the partitions' west pins for the wires into them
+set strip_gap 0.54
+
 # power grid
 set pdn_script flow/top_pdn.tcl
 set strap_pitch 5.4
@@ -32,6 +41,10 @@ set m6_strap {0.288 0.096 0.513}
 set m7_strap {0.544 0.544 1.0}
 set m7_pitch 10.8
 set memory_strap_offset 1.0
+# the top's M5 and M6 straps stop this far east of the partitions' east pins, which the nets reach on M4 and M6
+set east_strap_gap 3.0
+# the strip has no M5 or M6, so a narrow M7 pair over its rows feeds its rails
+set strip_m7_strap {0.16 0.072}
 
 # placement
 set place_density 0.60

@@ -19,20 +19,16 @@ proc snap {value grid} {
 # partitions and memories
 set partitions {}
 set memories {}
-set cell_area 0.0
 set memory_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master getName] eq $partition} {
     regexp {u_lane(\d+)$} [$inst getName] -> lane
     dict set partitions $lane $inst
   } elseif {[$master isBlock]} {
     regexp {g_slice\\?\[(\d+)} [$inst getName] -> lane
     dict lappend memories $lane $inst
-    set memory_area [expr {$memory_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    set memory_area [expr {$memory_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
 set lanes [lsort -integer [dict keys $partitions]]
@@ -40,12 +36,51 @@ set partition_master [[dict get $partitions 0] getMaster]
 set partition_width [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
 
+# west strip
+# each band's west ports get one buffer apiece in rows beside their partition, so a row holds as many as the band needs
+set west_counts {}
+foreach bterm [$block getBTerms] {
+  set west 0
+  foreach pattern $west_ports {
+    if {[regexp $pattern [$bterm getName]]} {
+      set west 1
+    }
+  }
+  if {!$west} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $partition} {
+      regexp {u_lane(\d+)$} [$inst getName] -> lane
+      dict incr west_counts $lane
+    }
+  }
+}
+set site_width 0.054
+set row_height 0.27
+lassign {0.54 0.27} margin_x margin_y
+set band_ports [tcl::mathfunc::max {*}[dict values $west_counts]]
+set band_rows [expr {int(round($partition_height / $row_height * 1e6) / 1e6)}]
+set per_row [expr {($band_ports + $band_rows - 1) / $band_rows}]
+set buffer_width [microns [[$db findMaster $strip_buffer] getWidth]]
+set clock_width [microns [[$db findMaster $strip_clock_buffer] getWidth]]
+set endcap_width [microns [[$db findMaster TAPCELL_ASAP7_75t_L] getWidth]]
+set strip_row [expr {max($per_row * $buffer_width, $clock_width) + 2 * $endcap_width}]
+set strip_width [expr {$margin_x + $strip_row + $strip_gap}]
+
 # outline
-# the top region is the die less the partition outlines, so the channels count as top area
-set top_region [expr {($cell_area + $memory_area) / $utilization}]
-set die_area [expr {$top_region + [llength $lanes] * $partition_width * $partition_height}]
-set height [expr {ceil(sqrt(2.0 * $die_area) / 2.16) * 2.16}]
-set width [expr {ceil($height / 2.0 / 0.432) * 0.432}]
+# the top region holds the routed cell area and the macros at the target utilization, and the strip and the partition
+# column come on top of it; with the height at twice the width, 2 w^2 = region + column + 2 w x strip
+# the width steps by five sites, so that the height is a whole number of rows, and the count of steps is rounded before
+# its ceiling, since the quotient of an exact multiple can land just above it
+proc steps {length step} {
+  return [expr {int(ceil(round($length / $step * 1e6) / 1e6))}]
+}
+set top_region [expr {($routed_cell_area + $memory_area) / $utilization}]
+set column_area [expr {[llength $lanes] * $partition_width * $partition_height}]
+set exact_width [expr {($strip_width + sqrt($strip_width ** 2 + 2 * ($top_region + $column_area))) / 2}]
+set width_step [expr {5 * $site_width}]
+set width [expr {[steps $exact_width $width_step] * $width_step}]
+set height [expr {2 * $width}]
 
 # column of partitions
 # a partition origin on a 0.192 um grid keeps its M4 and M6 pins on the top's tracks
@@ -57,29 +92,29 @@ if {$channel > $partition_channel_max} {
 
 # east region
 set memory_width [microns [[[lindex [dict get $memories 0] 0] getMaster] getWidth]]
-set east_width [expr {$width - $partition_width}]
+set east_width [expr {$width - $strip_width - $partition_width}]
 set spare [expr {$east_width - $spine_width - 2 * $memory_width - $macro_channel}]
 if {$spare < 0} {
   error [format "east region %.2f um is %.2f um short of the spine, two memory columns and the channel" $east_width [expr {-$spare}]]
 }
-lassign {0.54 0.27} margin_x margin_y
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "die %.3f x %.3f um, partition %.3f x %.3f um, channel %.3f um" \
-  $width $height $partition_width $partition_height $channel]
-puts [format "top cells %.1f um2, memories %.1f um2, top region %.1f um2" $cell_area $memory_area \
-  [expr {$width * $height - [llength $lanes] * $partition_width * $partition_height}]]
+puts [format "die %.3f x %.3f um (%.1f um2), partition %.3f x %.3f um, band pitch %.3f um, channel %.3f um" \
+  $width $height [expr {$width * $height}] $partition_width $partition_height $band_pitch $channel]
+puts [format "strip %.3f um for %d west ports a band, %d buffers a row" $strip_width $band_ports $per_row]
+puts [format "routed top cells %.1f um2, memories %.1f um2, top region %.1f um2" $routed_cell_area $memory_area \
+  [expr {$width * $height - $column_area}]]
 
 foreach lane $lanes {
-  place_macro_at [dict get $partitions $lane] 0 [expr {$lane * $band_pitch}]
+  place_macro_at [dict get $partitions $lane] $strip_width [expr {$lane * $band_pitch}]
 }
 
 # memory columns
 # the spine takes two thirds of the spare width and the channel between the columns the rest
 set spine_width [expr {$spine_width + [snap [expr {$spare * 2 / 3}] 0.432]}]
-set west_column [expr {$partition_width + $spine_width}]
+set west_column [expr {$strip_width + $partition_width + $spine_width}]
 set east_column [expr {[snap [expr {$width - $margin_x - $memory_width}] 0.432]}]
 set macro_channel [expr {$east_column - $west_column - $memory_width}]
 puts [format "spine %.3f um, memory channel %.3f um" $spine_width $macro_channel]
@@ -127,7 +162,7 @@ dict for {x insts} $columns {
 # the channels between partitions carry routing only
 foreach lane [lrange $lanes 0 end-1] {
   set bottom [expr {$lane * $band_pitch + $partition_height}]
-  create_blockage -region [list 0 $bottom [expr {$partition_width + $macro_halo}] [expr {$bottom + $channel}]]
+  create_blockage -region [list $strip_width $bottom [expr {$strip_width + $partition_width + $macro_halo}] [expr {$bottom + $channel}]]
 }
 
 # over a partition the top owns M7 only
@@ -152,7 +187,7 @@ dict for {x insts} $columns {
 }
 
 # west pins
-# samples and acq_in go straight into their partition, so each top pin sits on the partition's own west pin
+# each top pin sits level with the partition pin that its strip buffer drives
 set pin_length 0.3
 set placed {}
 foreach bterm [$block getBTerms] {
@@ -242,21 +277,39 @@ foreach lane $lanes {
 }
 
 # rows and taps
-# rows start east of the partition column, so the channels have none and no endcap lands under their blockage
-set row_start [expr {ceil(($partition_width + $macro_halo) / 0.054) * 0.054}]
+# each row keeps its part east of the partition column, so the channels have none and no endcap lands under their
+# blockage; those parts are cut at the macro halos, and the pin side keeps only the soft blockage above
+# the strip has rows only beside the partitions and joins after the cut, which would drop it within a halo of them;
+# its supply rises to M7, and the M6 straps that tie that M7 to the grid cross it at the channels, clear of its rails
+set strip_end [expr {round(($margin_x + $strip_row) * $dbu)}]
+set beside {}
+foreach lane $lanes {
+  set box [[dict get $partitions $lane] getBBox]
+  lappend beside [$box yMin] [$box yMax]
+}
+set east_start [expr {round(ceil(($strip_width + $partition_width + $macro_halo) / $site_width - 1e-6) * $site_width * $dbu)}]
+set strip_rows {}
 foreach row [$block getRows] {
   set site [$row getSite]
+  set step [$site getWidth]
   lassign [$row getOrigin] x y
-  set start [expr {round($row_start * $dbu)}]
-  set sites [expr {[$row getSiteCount] - ($start - $x) / [$site getWidth]}]
+  set sites [expr {[$row getSiteCount] - ($east_start - $x) / $step}]
   set name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $start $y $orient HORIZONTAL $sites [$site getWidth]
+  odb::dbRow_create $block $name $site $east_start $y $orient HORIZONTAL $sites $step
+  foreach {bottom top} $beside {
+    if {$y >= $bottom && $y + [$site getHeight] <= $top} {
+      lappend strip_rows [list ${name}_strip $site $x $y $orient [expr {($strip_end - $x) / $step}] $step]
+    }
+  }
 }
-
-# rows are cut with the halo, and the pin side keeps only the soft blockage above
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach row $strip_rows {
+  lassign $row name site x y orient sites step
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $step
+}
+place_endcaps -left_edge TAPCELL_ASAP7_75t_L -right_edge TAPCELL_ASAP7_75t_L
+place_tapcells -master TAPCELL_ASAP7_75t_L -distance 25
 
 write_db $build/floorplan.odb
