@@ -87,12 +87,12 @@ Every lane takes 16 samples per ``lane_clk`` cycle at full rate and never applie
 Sizes and margins
 -----------------
 
-The figures below are first estimates. The first synthesis fixes the outline from the real cell area by the same rules, and the outline joins the locked limits at RTL freeze. Every figure that rests on the SRAM models is an estimate, because their Liberty view is typical-only.
+The outline was first sized from estimates and then, at RTL freeze, from the routed cell areas of the first full build, taps and end caps included as the utilization check counts them. Every figure that rests on the SRAM models is an estimate, because their Liberty view is typical-only.
 
 Outline
 ~~~~~~~
 
-Partition utilization is its cell area over its outline (58%). Top utilization is the cell and macro area of the top over the die less the partition outlines, channels included (52%). A partition cell is taken as 0.11 µm² and a top cell as 0.15 µm², because the top is dominated by flip-flops.
+Partition utilization is its cell area over its outline (58%). Top utilization is the cell and macro area of the top over the die less the partition outlines, channels and strip included (52%). Port buffers, hold buffers and repair took the first partition from 58% at synthesis to 70% routed, so both levels are now sized from the routed areas of that build.
 
 .. list-table::
    :header-rows: 1
@@ -100,44 +100,41 @@ Partition utilization is its cell area over its outline (58%). Top utilization i
    * - Item
      - Computation
      - Result
-   * - partition cells
-     - 24,000 × 0.11 µm²
-     - 2,640 µm²
+   * - partition cells, routed
+     - first full build
+     - 3,468 µm²
    * - partition outline
-     - 2,640 / 0.58
-     - 4,552 µm²
-   * - top cells
-     - 16,000 × 0.15 µm²
-     - 2,400 µm²
-   * - block buffers
-     - 8 × 16.72 × 21.6 µm
-     - 2,889 µm²
-   * - covariance banks
-     - 8 × 16.72 × 42.0 µm
-     - 5,618 µm²
+     - 3,468 / 0.58 = 5,979 µm², 169 rows × 2,427 sites
+     - 131.058 × 45.630 µm = 5,980 µm²
+   * - top cells, routed
+     - first full build
+     - 7,580 µm²
+   * - macros
+     - 8 block buffers and 8 covariance banks
+     - 8,507 µm²
    * - top region
-     - (2,400 + 2,889 + 5,618) / 0.52
-     - 20,975 µm²
-   * - die
-     - 8 × 4,552 + 20,975
-     - 57,391 µm²
+     - (7,580 + 8,507) / 0.52
+     - 30,937 µm²
+   * - west strip
+     - 1.836 µm × 399.06 µm, about 200 µm² of buffers and end caps
+     - 733 µm²
    * - die at 1:2, long side west
-     - √(57,391 / 2) = 169.4 µm
-     - 170 × 340 µm
+     - 2w² = 8 × 5,980 + 30,937 + 2w × 1.836, w on a 0.27 µm step
+     - 199.530 × 399.060 µm = 79,624 µm²
 
-East of the partitions the top needs a 12 µm spine, two macro columns of 16.72 µm and an 8 µm channel between them, which is 53.44 µm. The partition is therefore 116 µm wide, and its height is 4,552 / 116 = 39.2 µm, which is 145 rows of 0.27 µm (39.15 µm). Its utilization is then 2,640 / 4,541 = 58.1%. The eight partitions take 313.2 µm of the 340 µm height. With lane 0 at the south edge and lane 7 at the north edge, the seven channels between them are (340 − 313.2) / 7 = 3.8 µm wide, well inside the 12 µm limit. The top region is 57,800 − 8 × 4,541 = 21,472 µm², so the top utilization is 10,907 / 21,472 = 50.8%.
+Each count of sites, rows and steps is rounded to 10⁻⁶ before its ceiling, because the floating-point quotient of an exact multiple can land just above it and add a step. The goals are a partition of at most 6,050 µm² and a die of at most 80,000 µm².
 
-The top estimate is the weakest figure. A generic elaboration of the top units counts about 12,100 flip-flops, of which 3,450 are in the peak finder and 1,110 in the per-band broadcast copies. As scan flip-flops these alone take 4,400 µm², nearly twice the 2,400 µm² estimated for all top cells. At about 5,400 µm² of top cells the top region would need (5,400 + 8,507) / 0.52 = 26,700 µm² and the die would grow to about 178 × 355 µm. The die is therefore fixed only after the first top synthesis.
+The partitions are stacked on a band pitch of 50.304 µm, which leaves channels of 4.674 µm between them, inside the 12 µm limit. They are set in from the west die edge by the strip, which holds one buffer for every west port and a clock buffer for each ``lane_clkN``, so every net from a top port to a partition pin has a buffer and a wire. The top region is 31,783 µm², so the routed top is expected at (7,580 + 8,507 + about 200 in the strip) / 31,783 = 51.2%. East of the partitions 66.636 µm remain: a spine of 20.640 µm, two macro columns of 16.72 µm and a channel of 11.618 µm between them.
 
 Macro columns
 ~~~~~~~~~~~~~
 
-Each column holds four block buffers and four covariance banks, so its macros are 4 × 21.6 + 4 × 42.0 = 254.4 µm tall in a 340 µm column. The remaining 85.6 µm form one pocket of about 20.9 µm next to each block buffer. A band is 340 / 8 = 42.5 µm high, so a 42.0 µm bank fits the band of its lane.
+Each column holds four block buffers and four covariance banks, so its macros are 4 × 21.6 + 4 × 42.0 = 254.4 µm tall in a 398.5 µm column. The remaining 144 µm form pockets of about 36 µm next to the block buffers. A band is 50.304 µm high, so a 42.0 µm bank fits the band of its lane.
 
 Spine and channel
 ~~~~~~~~~~~~~~~~~
 
-The spine carries the broadcast trunk on the vertical layers M5 and M7. At 12 µm it has 12 / 0.048 = 250 tracks on M5 and 12 / 0.064 = 187 on M7. The trunk is ``LAG_WIDTH`` bits plus three control bits, which is 131 tracks at the planned size and 195 at 3, and leaves more than half of the 437 tracks for supply straps and other vertical nets.
+The spine carries the broadcast trunk on the vertical layers M5 and M7. It was planned at 12 µm, which has 12 / 0.048 = 250 tracks on M5 and 12 / 0.064 = 187 on M7, and the resized die gives it 20.640 µm. The trunk is ``LAG_WIDTH`` bits plus three control bits, which is 131 tracks at the planned size and 195 at 3, and leaves more than half of the 437 tracks for supply straps and other vertical nets.
 
 The spine also holds the logic listed in section Floorplan. Counted from the RTL, a band of the spine holds 147 flip-flops in the error packer, 139 in the broadcast copy, 66 in the pass-through stage and, on average, 298 in the shifter (367) or the read-modify-write (229) of the western macro. This is 650 per band and 5,200 in all. At 0.36 µm² per scan flip-flop (SDFHx1) they take 1,900 µm², and with their logic about 2,850 µm² of the 4,080 µm² spine, or 70%. A spine of 6.6 µm (2,244 µm²) could not hold them. The 8 µm channel (2,720 µm²) holds the 2,384 flip-flops of the eastern shifters and read-modify-write logic, about 1,300 µm² with logic, or 48%. The spine is the most crowded region of the top, so its width is confirmed by the first top placement and global route before the outline is frozen.
 
@@ -154,12 +151,12 @@ Insertion delay and skew are judged at SS with the late OCV derate of 5%.
      - Computation
      - Limit
    * - core_clk insertion
-     - 310 ps top tree + 230 ps partition tree
-     - (310 + 230) × 1.05 = 567 ps
+     - 310 ps top tree to the partition pins + 230 ps partition tree, each with the derate
+     - 310 + 230 = 540 ps
      - 600 ps
    * - lane_clk insertion
-     - 300 ps partition tree
-     - 300 × 1.05 = 315 ps
+     - 50 ps strip clock buffer and wire + 270 ps partition tree, each with the derate
+     - 50 + 270 = 320 ps from the top port
      - 350 ps
    * - skew within a partition
      - 50 ps
@@ -170,7 +167,7 @@ Insertion delay and skew are judged at SS with the late OCV derate of 5%.
      - 100 ps
      - 100 ps
 
-The 33 ps left on core_clk is taken by the 25 ps tolerance of a scheduled arrival, so core_clk offsets are early only. The lane tree leaves 35 ps, so a lane_clk offset may be at most 30 ps late, and such a flip-flop must still meet the 350 ps limit on its routed arrival. The 50 ps top spread covers OCV on the unshared branches to the partition pins, which is 10% of about 280 ps (28 ps), and leaves 22 ps for the tree itself. Scheduled offsets are excluded from both skew limits.
+The 60 ps left on core_clk covers the 25 ps tolerance of a scheduled arrival, and core_clk offsets are early only. The lane tree leaves 30 ps, so a lane_clk offset may be at most 30 ps late, and such a flip-flop must still meet the 350 ps limit from the top port on its routed arrival. The 50 ps top spread covers OCV on the unshared branches to the partition pins, which is 10% of about 280 ps (28 ps), and leaves 22 ps for the tree itself. Scheduled offsets are excluded from both skew limits.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +208,7 @@ Partition ports are budgeted against the clock at the partition pin, and the ins
    * - ``lane_data``, ``lane_valid``
      - lane_clk
      - 650 ps
-     - input 350 ps against the ``lane_clk`` pin (the top port budget)
+     - input 350 ps plus the strip's data-minus-clock buffer delay, from the ``lane_clk`` pin with no reference register (the top port budget)
 
 Minimum delays are 0 on every partition port, so each level closes its own hold.
 
