@@ -20,24 +20,11 @@ if {[info exists partition_lib]} {
 }
 read_db $build/final.odb
 
-# constraints of both modes
-# write_timing_model would count the clock port's driving cell into every arc, so the top would read hold about 25 ps
-# better than flat timing; the driver is left out
-# the model carries the arcs of func and shift together, so that the top times the partition in both: scan_clk is a
-# clock beside the functional ones, and test_mode, scan_en and the scan inputs are left free
+# constraints without the port driver
+# write_timing_model would count the clock port's driving cell into every arc, so the top would read hold about 25 ps better than flat timing
 set sdc [open constraints/${top}_func.sdc]
-set lines {}
-foreach line [split [read $sdc] "\n"] {
-  if {[regexp {^\s*set_driving_cell\s} $line] || [regexp {^\s*set_case_analysis\s} $line]} continue
-  lappend lines $line
-  if {[regexp {^\s*create_clock\s+-name\s+acq_clk\s} $line]} {
-    lappend lines "create_clock -name scan_clk -period 10000 \[get_ports scan_clk\]"
-  }
-}
+set lines [lsearch -all -inline -not -regexp [split [read $sdc] "\n"] {^\s*set_driving_cell\s}]
 close $sdc
-if {[lsearch -regexp $lines {^create_clock -name scan_clk}] < 0} {
-  error "no acq_clk clock in constraints/${top}_func.sdc to place scan_clk beside"
-}
 set view_sdc $build/views_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel [join $lines "\n"]
