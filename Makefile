@@ -63,7 +63,7 @@ synth: kit
 
 # SKIP_PARTITION=1 takes the partition views as they stand in build/saloum_lane
 partition:
-	$(if $(and $(PARTITION_VIEWS),$(filter-out 1,$(SKIP_PARTITION))),$(MAKE) LEVEL=saloum_lane BUILD=build/saloum_lane abstract)
+	$(if $(and $(PARTITION_VIEWS),$(if $(filter 1,$(SKIP_PARTITION)),,build)),$(MAKE) LEVEL=saloum_lane BUILD=build/saloum_lane abstract)
 
 floorplan: synth partition
 	$(call stage,floorplan.odb,$(BUILD)/synth.v flow/floorplan.tcl flow/$(PREFIX)_floorplan.tcl $(SETTINGS) $(SDC) $(PARTITION_LEF),$(OPENROAD) flow/floorplan.tcl)
@@ -160,7 +160,7 @@ signoff:
 	$(call check,utilization saloum,ODB_FILE=$(TOP)/final.odb KIND=top $(OPENROAD) scripts/check_utilization.tcl)
 	$(call check,slvt saloum_lane,ODB_FILE=$(LANE)/final.odb $(OPENROAD) scripts/check_vt_share.tcl)
 	$(call check,slvt saloum,ODB_FILE=$(TOP)/final.odb $(OPENROAD) scripts/check_vt_share.tcl)
-	$(call check,clock tree saloum_lane,ODB_FILE=$(LANE)/final.odb SDC_FILE=constraints/saloum_lane_func.sdc SCOPE=top SPEF=$(LANE)/final.spef SCHEDULE=constraints/saloum_lane_skew_schedule.csv SKEW_LIMIT=80 INSERTION_LIMITS="core_clk=600 lane_clk*=350" $(OPENROAD) scripts/check_clock_tree.tcl)
+	$(call check,clock tree saloum_lane,ODB_FILE=$(LANE)/final.odb SDC_FILE=constraints/saloum_lane_func.sdc SCOPE=top SPEF=$(LANE)/final.spef SCHEDULE=constraints/saloum_lane_skew_schedule.csv SKEW_LIMIT=80 INSERTION_LIMITS="core_clk=230 lane_clk*=270" $(OPENROAD) scripts/check_clock_tree.tcl)
 	$(call check,clock tree saloum,ODB_FILE=$(TOP)/final.odb SDC_FILE=constraints/saloum_func.sdc SCOPE=top SPEF=$(TOP)/final.spef SCHEDULE=constraints/saloum_skew_schedule.csv SKEW_LIMIT=100 INSERTION_LIMITS="core_clk=600 lane_clk*=350" PIN_INSERTION_LIMITS="core_clk=310" PIN_SPREAD_LIMIT=50 $(OPENROAD) scripts/check_clock_tree.tcl)
 	python3 scripts/flat_schedule.py constraints/saloum_skew_schedule.csv constraints/saloum_lane_skew_schedule.csv $(foreach lane,0 1 2 3 4 5 6 7,u_lane$(lane)) > $(TOP)/flat_skew_schedule.csv
 	$(call check,clock tree flat,NETLISTS="$(TOP)/final.v $(LANE)/final.v" TOP=saloum SDC_FILE=constraints/saloum_func.sdc SCOPE=flat TOP_SPEF=$(TOP)/final.spef PARTITION_SPEF=$(LANE)/final.spef SCHEDULE=$(TOP)/flat_skew_schedule.csv SKEW_LIMIT=100 INSERTION_LIMITS="core_clk=600 lane_clk*=350" sta -exit scripts/check_clock_tree.tcl)
