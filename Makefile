@@ -81,7 +81,7 @@ scan: detail_place
 	$(call stage,scan.odb,$(BUILD)/detail_place.odb flow/scan.tcl $(SETTINGS),$(OPENROAD) flow/scan.tcl)
 
 cts: scan
-	$(call stage,cts.odb,$(BUILD)/scan.odb flow/cts.tcl flow/offsets.tcl constraints/$(LEVEL)_skew_schedule.csv $(SETTINGS) $(SDC),$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts.odb,$(BUILD)/scan.odb flow/cts.tcl flow/offsets.tcl $(if $(filter saloum,$(LEVEL)),flow/top_clock.tcl) constraints/$(LEVEL)_skew_schedule.csv $(SETTINGS) $(SDC),$(OPENROAD) flow/cts.tcl)
 
 shift_hold: cts
 	$(call stage,shift_hold.odb,$(BUILD)/cts.odb flow/shift_hold.tcl $(SETTINGS) constraints/$(LEVEL)_shift.sdc,$(OPENROAD) flow/shift_hold.tcl)

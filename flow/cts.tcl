@@ -35,7 +35,8 @@ puts "clock mux gates sized: $sized_muxes"
 
 # memory clock pins
 # the tree builder would put the SRAMs on a macro tree of their own, clocked apart from the registers,
-# so their clock pins stay off the net while the trees are built and join the nearest register leaf afterwards
+# so their clock pins stay off the net while the trees are built and join the nearest register leaf afterwards,
+# or at the top the tap of their band
 set block [ord::get_db_block]
 set memory_clocks {}
 foreach inst [$block getInsts] {
@@ -50,48 +51,53 @@ foreach inst [$block getInsts] {
 # small leaf clusters keep every leaf buffer lightly loaded, since the default clusters left leaf delays from 36 to 62 ps
 set cluster_size 12
 set cluster_diameter 25
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -balance_levels -repair_clock_nets
+# the top builds its own trunks and runs the tree builder below their taps only
+if {[info exists clock_trunks]} {
+  source flow/top_clock.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+    -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -balance_levels -repair_clock_nets
 
-foreach entry $memory_clocks {
-  lassign $entry pin root
-  lassign [$pin getAvgXY] -> x y
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set name [[[$iterm getInst] getMaster] getName]
-      if {[string match SDFH* $name]} {
-        incr registers
-      } elseif {[string match BUF* $name]} {
-        # the tree builder's dummy loads drive nothing
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
+  foreach entry $memory_clocks {
+    lassign $entry pin root
+    lassign [$pin getAvgXY] -> x y
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set name [[[$iterm getInst] getMaster] getName]
+        if {[string match SDFH* $name]} {
+          incr registers
+        } elseif {[string match BUF* $name]} {
+          # the tree builder's dummy loads drive nothing
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
         }
       }
+      if {$registers} {
+        lappend leaves $net
+      }
     }
-    if {$registers} {
-      lappend leaves $net
+    set nearest {}
+    foreach net $leaves {
+      lassign [[$net getFirstOutput] getAvgXY] -> leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $net]
+      }
     }
-  }
-  set nearest {}
-  foreach net $leaves {
-    lassign [[$net getFirstOutput] getAvgXY] -> leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $net]
+    if {$nearest eq ""} {
+      error "no register leaf below [$root getName] for [[$pin getInst] getName]"
     }
+    $pin connect [lindex $nearest 1]
   }
-  if {$nearest eq ""} {
-    error "no register leaf below [$root getName] for [[$pin getInst] getName]"
-  }
-  $pin connect [lindex $nearest 1]
 }
 
 # constraints against the built tree

@@ -59,6 +59,28 @@ for {set bit 64} {$bit < 88} {incr bit} {
 
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# planned trunks of the top
+set clock_trunks {core_clk acq_clk}
+set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_tap_cell BUFx12f_ASAP7_75t_L
+set trunk_entry_inset 2.0
+set trunk_entry_step 2.0
+set trunk_repeater_spacing 80.0
+set trunk_spine_offset 2.0
+set trunk_spine_step 2.0
+# the top's registers are balanced to the partition's registers, which lie this far behind its clock pins
+# (mean insertion of the routed partition at SS with the late derate, record saloum_lane_signoff_4)
+set register_clock_lag {core_clk 253.4 acq_clk 102.7}
+set trunk_delay_cell BUFx4_ASAP7_75t_R
+set trunk_delay_tolerance 10.0
+set trunk_max_delay_buffers 24
+set clock_gate_bands 2
+set clock_net_fanout 8
+set branch_delay_cell BUFx2_ASAP7_75t_R
+set branch_delay_estimate 30.0
+set branch_passes 3
+
 set hold_margin 6
 set hold_buffer_percent 20
 

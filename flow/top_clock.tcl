@@ -1,0 +1,479 @@
+# planned trunks of the top's clocks
+# sourced by flow/cts.tcl with the SRAM clock pins off the tree (memory_clocks)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cells [dict create]
+
+proc trunk_buffer {name master_name input_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max(int($x) - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(int($y) - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set inst [odb::dbInst_create $block $master $name]
+  dict set ::trunk_cells $name 1
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# the sized test mux gates are dont_touch, which also bars moving their pins
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc nearest_band {y} {
+  global band_y
+  set best 0
+  for {set band 1} {$band < [llength $band_y]} {incr band} {
+    if {abs($y - [lindex $band_y $band]) < abs($y - [lindex $band_y $best])} {
+      set best $band
+    }
+  }
+  return $best
+}
+
+# one buffer at the middle of its bands, splitting them in halves down to one tap a band, with repeaters on the
+# branches longer than trunk_repeater_spacing
+proc trunk_node {prefix input_net bands x from_y} {
+  global band_y trunk_cell trunk_tap_cell trunk_repeater_spacing dbu
+  set first [lindex $bands 0]
+  set last [lindex $bands end]
+  set y 0.0
+  foreach band $bands {
+    set y [expr {$y + [lindex $band_y $band]}]
+  }
+  set y [expr {$y / [llength $bands]}]
+  set repeaters [expr {max(int(ceil(abs($y - $from_y) / ($trunk_repeater_spacing * $dbu))) - 1, 0)}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set step_y [expr {$from_y + ($y - $from_y) * $index / ($repeaters + 1.0)}]
+    set input_net [trunk_buffer ${prefix}_bands${first}to${last}_repeater$index $trunk_cell $input_net $x $step_y]
+  }
+  if {[llength $bands] == 1} {
+    return [list [list $first [trunk_buffer ${prefix}_tap$first $trunk_tap_cell $input_net $x $y]]]
+  }
+  set output [trunk_buffer ${prefix}_bands${first}to$last $trunk_cell $input_net $x $y]
+  set half [expr {[llength $bands] / 2}]
+  return [concat [trunk_node $prefix $output [lrange $bands 0 $half-1] $x $y] \
+    [trunk_node $prefix $output [lrange $bands $half end] $x $y]]
+}
+
+# entry buffers along mid-height, then the branches in the spine; returns band and tap net pairs
+proc build_trunk {prefix input_net entry_x entry_y spine_x} {
+  global band_y mid_y trunk_cell trunk_repeater_spacing dbu
+  set net [trunk_buffer ${prefix}_entry $trunk_cell $input_net $entry_x $entry_y]
+  set length [expr {$entry_x - $spine_x}]
+  set repeaters [expr {int(ceil($length / ($trunk_repeater_spacing * $dbu))) - 1}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set x [expr {$entry_x - $length * $index / ($repeaters + 1.0)}]
+    set net [trunk_buffer ${prefix}_repeater$index $trunk_cell $net $x $mid_y]
+  }
+  set bands {}
+  for {set band 0} {$band < [llength $band_y]} {incr band} {
+    lappend bands $band
+  }
+  return [trunk_node $prefix $net $bands $spine_x $mid_y]
+}
+
+proc clock_arrival {pin_name} {
+  set value [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at $pin_name"
+  }
+  return $value
+}
+
+proc mean_arrival {pin_names} {
+  set sum 0.0
+  foreach name $pin_names {
+    set sum [expr {$sum + [clock_arrival $name]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+# bands, from the partition instances
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    lappend partitions [list [[$inst getBBox] yMin] $inst]
+  }
+}
+if {[llength $partitions] < 2} {
+  error "found [llength $partitions] instances of $partition, a trunk needs two bands at least"
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set band_y {}
+set partition_east 0
+foreach inst $partitions {
+  set box [$inst getBBox]
+  lappend band_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set partition_east [expr {max($partition_east, [$box xMax])}]
+}
+set mid_y [expr {([lindex $band_y 0] + [lindex $band_y end]) / 2.0}]
+
+set register_taps [dict create]
+set plain_nets [dict create]
+set register_trunks [dict create]
+set trunk_index 0
+foreach clock $clock_trunks {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL"} {
+    error "no clock port $clock"
+  }
+  set port_box [$port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set entry_x [expr {int($port_x - $trunk_entry_inset * $dbu)}]
+
+  # port buffer, kept when the netlist has one
+  set port_net [$port getNet]
+  set loads [input_loads $port_net]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set port_buffer [[lindex $loads 0] getInst]
+    $port_buffer setLocation [expr {$entry_x - [[$port_buffer getMaster] getWidth] / 2}] $port_y
+    $port_buffer setPlacementStatus PLACED
+    set clock_net [[$port_buffer findITerm Y] getNet]
+  } else {
+    set clock_net [trunk_buffer ${clock}_port_buffer $trunk_cell $port_net $entry_x $port_y]
+    move_loads $loads $clock_net
+  }
+
+  # the test mux sits at the entry, and the partitions and the top's registers both take the clock after it
+  set mux [lmap iterm [input_loads $clock_net] {$iterm getInst}]
+  if {[llength $mux] != 1} {
+    error "$clock: expected the test mux alone on the port buffer, found [llength $mux] loads"
+  }
+  set mux [lindex $mux 0]
+  set root_net [[$mux findITerm Y] getNet]
+  set mux_prefix [file dirname [$mux getName]]
+  foreach inst [$block getInsts] {
+    if {[string match $mux_prefix/* [$inst getName]]} {
+      $inst setLocation [expr {int($entry_x - $trunk_entry_step * $dbu)}] $port_y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set partition_pins {}
+  set sinks {}
+  foreach iterm [input_loads $root_net] {
+    if {[[[$iterm getInst] getMaster] getName] eq $partition} {
+      lappend partition_pins $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $partition_pins] != [llength $partitions]} {
+    error "$clock: expected [llength $partitions] partition pins after the test mux, found [llength $partition_pins]"
+  }
+
+  # partition trunk, nearest the partition edge
+  set spine_x [expr {$partition_east + ($trunk_spine_offset + $trunk_index * $trunk_spine_step) * $dbu}]
+  incr trunk_index
+  foreach pair [build_trunk ${clock}_partition_trunk $root_net [expr {$entry_x - 2 * $trunk_entry_step * $dbu}] $port_y $spine_x] {
+    lassign $pair band tap
+    foreach pin $partition_pins {
+      if {[$pin getInst] eq [lindex $partitions $band]} {
+        move_loads [list $pin] $tap
+      }
+    }
+  }
+
+  # register trunk, beside it from the same mux
+  set spine_x [expr {$partition_east + ($trunk_spine_offset + $trunk_index * $trunk_spine_step) * $dbu}]
+  incr trunk_index
+  set taps [build_trunk ${clock}_register_trunk $root_net [expr {$entry_x - 2 * $trunk_entry_step * $dbu}] $port_y $spine_x]
+  dict set register_trunks $clock $root_net
+  set by_band [dict create]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] -> x y
+    dict lappend by_band [nearest_band $y] $iterm
+  }
+  # the plain registers of a band hang on a buffer of their own, which takes their delay in one place
+  foreach pair $taps {
+    lassign $pair band tap
+    dict set register_taps $clock $band $tap
+    if {![dict exists $by_band $band]} continue
+    set gates {}
+    set registers {}
+    foreach iterm [dict get $by_band $band] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $iterm
+      } else {
+        lappend registers $iterm
+      }
+    }
+    move_loads $gates $tap
+    if {[llength $registers]} {
+      lassign [[$tap getFirstOutput] getAvgXY] -> x y
+      set plain [trunk_buffer ${clock}_register_trunk_plain$band $trunk_tap_cell $tap $x $y]
+      dict set plain_nets $clock $band $plain
+      move_loads $registers $plain
+    }
+  }
+}
+
+# clock gates across bands
+# a gate whose registers lie in more than clock_gate_bands bands gets a copy in each further band, on that band's tap,
+# because one gated tree over the full height (the broadcast sources) came out 160 ps later than the others
+set gate_copies 0
+foreach clock $clock_trunks {
+  dict for {band tap} [dict get $register_taps $clock] {
+    foreach iterm [input_loads $tap] {
+      set gate [$iterm getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} continue
+      set by_band [dict create]
+      foreach load [input_loads [[$gate findITerm GCLK] getNet]] {
+        lassign [$load getAvgXY] -> x y
+        dict lappend by_band [nearest_band $y] $load
+      }
+      if {[dict size $by_band] <= $clock_gate_bands} continue
+      dict for {other loads} $by_band {
+        if {$other == $band} continue
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_band$other"]
+        set sx 0
+        set sy 0
+        foreach load $loads {
+          lassign [$load getAvgXY] -> x y
+          incr sx $x
+          incr sy $y
+        }
+        $copy setLocation [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+        $copy setPlacementStatus PLACED
+        foreach pin [$gate getITerms] {
+          set name [[$pin getMTerm] getName]
+          if {[$pin getSigType] in {POWER GROUND} || $name in {CLK GCLK} || [$pin getNet] eq "NULL"} continue
+          [$copy findITerm $name] connect [$pin getNet]
+        }
+        [$copy findITerm CLK] connect [dict get $register_taps $clock $other]
+        set gated [odb::dbNet_create $block "[$gate getName]_band${other}_clk"]
+        $gated setSigType CLOCK
+        [$copy findITerm GCLK] connect $gated
+        move_loads $loads $gated
+        incr gate_copies
+      }
+    }
+  }
+}
+puts "clock gate copies: $gate_copies"
+
+# local trees
+# every gated net below a tap is listed, or the tree builder leaves it unbuffered
+set tree_nets {}
+set pending {}
+dict for {clock taps} $register_taps {
+  dict for {band tap} $taps {
+    lappend tree_nets [$tap getName]
+    lappend pending $tap
+  }
+}
+dict for {clock nets} $plain_nets {
+  dict for {band net} $nets {
+    lappend tree_nets [$net getName]
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL" && [$gated getName] ni $tree_nets} {
+      lappend tree_nets [$gated getName]
+      lappend pending $gated
+    }
+  }
+}
+puts "local trees on [llength $tree_nets] nets"
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -repair_clock_nets -clk_nets [join $tree_nets " "]
+
+# wide tree nets
+# a tree net that drives more than clock_net_fanout buffers and gates is shared between its driver and a copy of it,
+# because the tree builder left level nets with up to 14 leaf buffers and about 100 ps of slew at TT
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $trunk_cells [[$driver getInst] getName]]} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set branches 0
+  foreach iterm [input_loads $net] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      incr branches
+    }
+  }
+  if {$branches > $clock_net_fanout} {
+    lappend wide_nets $net
+  }
+}
+foreach net $wide_nets {
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [input_loads $net] {
+    lassign [$iterm getAvgXY] -> x y
+    lappend loads [list $x $y $iterm]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
+  set sx 0
+  set sy 0
+  foreach load $moved {
+    incr sx [lindex $load 0]
+    incr sy [lindex $load 1]
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set output [odb::dbNet_create $block "[$net getName]_split"]
+  $output setSigType CLOCK
+  [$copy findITerm Y] connect $output
+  move_loads [lmap load $moved {lindex $load 2}] $output
+}
+puts "wide tree nets split: [llength $wide_nets]"
+
+# SRAM clock pins join the register tap of their band, where flow/offsets.tcl starts their chains
+foreach entry $memory_clocks {
+  lassign $entry pin root
+  set clock ""
+  dict for {name trunk} $register_trunks {
+    if {[$trunk getName] eq [$root getName]} {
+      set clock $name
+    }
+  }
+  if {$clock eq ""} {
+    error "[[$pin getInst] getName]: its clock [$root getName] has no trunk"
+  }
+  lassign [$pin getAvgXY] -> x y
+  $pin connect [dict get $register_taps $clock [nearest_band $y]]
+}
+
+# branches
+# the tree builder leaves the gated trees below a tap later than its plain registers, so every branch (a clock gate,
+# or the plain buffer of a band) takes delay buffers at its input until its latest register nears the latest register
+# of the first pass
+proc branch_arrivals {clock} {
+  set branches [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set entry [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    while {![string match ICG* [[$entry getMaster] getName]] && ![dict exists $::trunk_cells [$entry getName]]} {
+      set above [[[$entry findITerm A] getNet] getFirstOutput]
+      if {$above eq "NULL"} break
+      set entry [$above getInst]
+    }
+    if {[dict exists $::trunk_cells [$entry getName]] && ![string match *_plain* [$entry getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $branches [$entry getName]] || $arrival > [dict get $branches [$entry getName]]} {
+      dict set branches [$entry getName] $arrival
+    }
+  }
+  return $branches
+}
+
+set_propagated_clock [all_clocks]
+set branch_buffers 0
+set latest [dict create]
+for {set pass 1} {$pass <= $branch_passes} {incr pass} {
+  estimate_parasitics -placement
+  set added 0
+  foreach clock $clock_trunks {
+    set branches [branch_arrivals $clock]
+    if {$pass == 1} {
+      dict set latest $clock [tcl::mathfunc::max {*}[dict values $branches]]
+    }
+    dict for {name arrival} $branches {
+      set count [expr {int(([dict get $latest $clock] - $arrival) / $branch_delay_estimate)}]
+      if {$count < 1} continue
+      set inst [$block findInst $name]
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set net [trunk_buffer ${clock}_branch_delay$branch_buffers $branch_delay_cell [$input getNet] $x $y]
+        move_loads [list $input] $net
+        incr branch_buffers
+        incr added
+      }
+    }
+    set early [tcl::mathfunc::min {*}[dict values $branches]]
+    puts [format "branch pass %d, %s: %d branches from %.1f to %.1f ps" $pass $clock [dict size $branches] $early [dict get $latest $clock]]
+  }
+  puts "branch pass $pass: $added delay buffers"
+  if {!$added} break
+}
+
+# balance
+# the top's registers are clocked register_clock_lag after the partition pins, where the partitions' own trees
+# reach their registers; delay buffers at the head of the register trunk or of the partition trunk make up the difference
+foreach clock $clock_trunks {
+  set pins [lmap inst $partitions {format "%s/%s" [$inst getName] $clock}]
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] in [lmap inst $partitions {$inst getName}]} continue
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    lappend registers [get_full_name $pin]
+  }
+  set target [dict get $register_clock_lag $clock]
+  set previous ""
+  for {set count 0} {$count <= $trunk_max_delay_buffers} {incr count} {
+    estimate_parasitics -placement
+    set lag [expr {[mean_arrival $registers] - [mean_arrival $pins]}]
+    puts [format "%s: registers %.1f ps after the partition pins with %d delay buffers, target %.1f ps" $clock $lag $count $target]
+    if {abs($lag - $target) <= $trunk_delay_tolerance} break
+    if {$previous ne "" && ($lag - $target) * ($previous - $target) < 0} {
+      # the last buffer overshot; it stays only if it brought the lag nearer
+      if {abs($lag - $target) > abs($previous - $target)} {
+        set input [$entry findITerm A]
+        set last [[$input getNet] getFirstOutput]
+        move_loads [list $input] [[[$last getInst] findITerm A] getNet]
+        set dead [[$last getInst] findITerm Y]
+        odb::dbNet_destroy [$dead getNet]
+        odb::dbInst_destroy [$last getInst]
+        estimate_parasitics -placement
+        set lag [expr {[mean_arrival $registers] - [mean_arrival $pins]}]
+        puts [format "%s: registers %.1f ps after the partition pins with %d delay buffers" $clock $lag [expr {$count - 1}]]
+      }
+      break
+    }
+    set previous $lag
+    set trunk [expr {$lag < $target ? "register" : "partition"}]
+    set entry [$block findInst ${clock}_${trunk}_trunk_entry]
+    lassign [$entry getLocation] x y
+    set input [$entry findITerm A]
+    set net [trunk_buffer ${clock}_${trunk}_delay$count $trunk_delay_cell [$input getNet] $x $y]
+    move_loads [list $input] $net
+  }
+}
