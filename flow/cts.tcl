@@ -48,16 +48,144 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-# small leaf clusters keep every leaf buffer lightly loaded, since the default clusters left leaf delays from 36 to 62 ps
+# small leaf clusters keep every leaf buffer lightly loaded, since the default clusters left leaf delays from 36 to 62 ps;
+# a level may set its own clusters in tree_clusters
 set cluster_size 12
 set cluster_diameter 25
+if {[info exists tree_clusters]} {
+  lassign $tree_clusters cluster_size cluster_diameter
+}
 # the top builds its own trunks and runs the tree builder below their taps only
 if {[info exists clock_trunks]} {
   source flow/top_clock.tcl
 } else {
+  # a level that rebuilds its gated branches below keeps the builder from padding the free branches to its own gated
+  # ones, and repairs the clock nets itself after the rebuild, with the parasitics estimated again first, since the
+  # later repair_design failed otherwise on the buffers taken out (ORD-2018, EST-0104)
+  set tree_options {-repair_clock_nets}
+  if {[info exists gated_branches]} {
+    set tree_options {-no_insertion_delay}
+  }
   clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -balance_levels -repair_clock_nets
+    {*}$tree_options
+
+  # gated branches
+  # below every clock gate the tree builder adds a tree of two or three levels and then pads each free branch with
+  # delay buffers to match it, which took the partition's core_clk to 312 ps. Where a level sets gated_branches, each
+  # gate takes a stronger size and drives its registers itself, or through one level of leaf buffers when it has more
+  # than a leaf's worth, and then hangs on the tree net that brings its registers nearest the free registers' mean.
+  proc gate_parts {registers size} {
+    set count [llength $registers]
+    set parts [expr {($count + $size - 1) / $size}]
+    if {$parts <= 1} {
+      return [list $registers]
+    }
+    set xs [lmap register $registers {lindex $register 1}]
+    set ys [lmap register $registers {lindex $register 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $registers]
+    set cut [expr {$count * ($parts / 2) / $parts}]
+    return [concat [gate_parts [lrange $sorted 0 [expr {$cut - 1}]] $size] [gate_parts [lrange $sorted $cut end] $size]]
+  }
+
+  proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  }
+
+  proc pin_mean {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+      set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+  }
+
+  if {[info exists gated_branches]} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set gate_master [$db findMaster [dict get $gated_branches cell]]
+    set leaf_master [$db findMaster [lindex $clock_buffers end]]
+    set core [$block getCoreArea]
+
+    # registers below each gate, with the builder's buffers and dummy loads between them taken out
+    set gates {}
+    set gated {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm GCLK] getNet]
+      set registers {}
+      set buffers {}
+      set pending [list $output]
+      while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] ne "INPUT"} continue
+          set load [$iterm getInst]
+          if {[string match BUF* [[$load getMaster] getName]]} {
+            lappend buffers $load
+            set next [[$load findITerm Y] getNet]
+            if {$next ne "NULL"} {
+              lappend pending $next
+            }
+          } else {
+            set box [$load getBBox]
+            lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+        }
+      }
+      foreach register $registers {
+        [lindex $register 0] disconnect
+        lappend gated [lindex $register 0]
+      }
+      foreach buffer $buffers {
+        set next [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {$next ne "NULL"} {
+          odb::dbNet_destroy $next
+        }
+      }
+      $inst swapMaster $gate_master
+
+      set loads {}
+      if {[llength $registers] <= [dict get $gated_branches direct]} {
+        foreach register $registers {
+          [lindex $register 0] connect $output
+          lappend loads [lindex $register 0]
+        }
+      } else {
+        foreach part [gate_parts $registers [dict get $gated_branches leaf]] {
+          set sx 0
+          set sy 0
+          foreach register $part {
+            incr sx [lindex $register 1]
+            incr sy [lindex $register 2]
+          }
+          set x [expr {min(max($sx / [llength $part] - [$leaf_master getWidth] / 2, [$core xMin]), [$core xMax] - [$leaf_master getWidth])}]
+          set y [expr {min(max($sy / [llength $part] - [$leaf_master getHeight] / 2, [$core yMin]), [$core yMax] - [$leaf_master getHeight])}]
+          set name gated_leaf_[llength $gates]_[llength $loads]
+          set buffer [odb::dbInst_create $block $leaf_master $name]
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          [$buffer findITerm A] connect $output
+          set net [odb::dbNet_create $block $name]
+          $net setSigType CLOCK
+          [$buffer findITerm Y] connect $net
+          foreach register $part {
+            [lindex $register 0] connect $net
+          }
+          lappend loads [$buffer findITerm A]
+        }
+      }
+      lappend gates [list $inst $registers]
+      puts "clock gate [$inst getName]: [llength $registers] registers on [llength $loads] loads"
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+  }
 
   foreach entry $memory_clocks {
     lassign $entry pin root
@@ -107,12 +235,65 @@ read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# gated branches, hung on the tree
+if {[info exists gated_branches]} {
+  # hanging: each gate moves to the net, from its leaf up through the tree, whose arrival brings the mean of its
+  # registers nearest the mean of the free registers, on the delay that it and its leaves add at the leaf; a second
+  # pass follows, since each move loads the net it joins
+  set gated_ids [lmap iterm $gated {$iterm getId}]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set means [dict create]
+    set moved 0
+    foreach entry $gates {
+      lassign $entry inst registers
+      set clock_pin [$inst findITerm CLK]
+      set clock [get_name [lindex [get_property [get_pins "[$inst getName]/CLK"] clocks] 0]]
+      if {![dict exists $means $clock]} {
+        set free {}
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$iterm eq "NULL" || [$iterm getId] in $gated_ids} continue
+          if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+          lappend free $iterm
+        }
+        dict set means $clock [pin_mean $free]
+      }
+      set target [dict get $means $clock]
+      set leaf [$clock_pin getNet]
+      set offset [expr {[pin_mean [lmap register $registers {lindex $register 0}]] - [net_arrival $leaf]}]
+      set best $leaf
+      set net $leaf
+      while {1} {
+        if {abs([net_arrival $net] + $offset - $target) < abs([net_arrival $best] + $offset - $target)} {
+          set best $net
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$best ne $leaf} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+      }
+    }
+    puts "gate pass $pass: $moved gates moved"
+    if {!$moved} break
+  }
+  estimate_parasitics -placement
+}
+
 # the balanced trees, kept for a look at the tree before offsets and repair
 write_db $build/cts_tree.odb
 
 # scheduled offsets on the named sinks, from the committed schedule, ahead of timing repair
 # the constraints are read once more, because the offsets move each clock's mean arrival a little
 source flow/offsets.tcl
+# a level may give the series buffers a stronger cell, since a series buffer drives the whole share of its leaf
+if {[info exists offset_series]} {
+  set offset_series_cell $offset_series
+}
 build_offsets constraints/${top}_skew_schedule.csv $build/offsets.csv
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]

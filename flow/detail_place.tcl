@@ -43,6 +43,15 @@ if {[info exists strip_buffer]} {
   buffer_ports -inputs -outputs
 }
 
+# clock ports held by case analysis in func
+# buffer_ports passes over them, so a level that lists them in case_clock_ports gets a buffer on each here; the buffer
+# adds its delay to every tree that the port drives through the scan clock muxes
+if {[info exists case_clock_ports]} {
+  dict for {port cell} $case_clock_ports {
+    insert_buffer -net $port -buffer_cell $cell -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
+
 # repair
 estimate_parasitics -placement
 repair_design

@@ -48,6 +48,8 @@ set strip_m7_strap {0.16 0.072}
 
 # placement
 set place_density 0.60
+# scan_clk meets the test muxes at the east entry and the partitions' scan_clk pins
+set case_clock_ports {scan_clk BUFx4f_ASAP7_75t_L}
 
 # scan
 # bits 0 to 63 belong to the partitions' own chains

@@ -26,6 +26,8 @@ set m6_strap {0.288 0.096 0.513}
 
 # placement
 set place_density 0.68
+# scan_clk meets the three scan clock muxes beside its pin
+set case_clock_ports {scan_clk BUFx4f_ASAP7_75t_L}
 
 # scan
 set scan_domains {lane_clk core_clk acq_clk}
@@ -33,6 +35,12 @@ set scan_bits {0 1 2 3 4 5 6 7}
 
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# leaves of up to 30 registers within 30 um, one level fewer than the builder's clusters of 12
+set tree_clusters {30 30}
+# every clock gate is an ICGx5 that drives up to 8 registers itself, or leaf buffers of up to 36 registers each
+set gated_branches {cell ICGx5_ASAP7_75t_L direct 8 leaf 36}
+# a series buffer of an offset drives up to 30 registers, which took a BUFx2 to 69 ps of clock slew at TT
+set offset_series BUFx4_ASAP7_75t_SL
 set hold_margin 6
 set hold_buffer_percent 20
 

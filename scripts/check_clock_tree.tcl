@@ -76,6 +76,8 @@ if {$scope eq "flat"} {
     }
   }
   read_sdc [setting SDC_FILE required]
+  # clocks are propagated ahead of the estimate, which leaves the wires of ideal clock nets out
+  set_propagated_clock [all_clocks]
   if {[setting SPEF ""] ne ""} {
     read_spef $::env(SPEF)
   } else {
