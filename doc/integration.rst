@@ -1,84 +1,651 @@
 Integration notes
 =================
 
-Saloum-LJC is delivered as one hard block, ``saloum``, with its eight lane partitions already placed inside it. The west edge abuts the eight digitizer slices, one per band, and the pass-through bus enters from the trigger block on the same edge. The east edge faces the acquisition-memory controller, which takes the pass-through bus, and the host, which drives the command stream and takes the result stream. The block uses metal layers M1 to M7 and leaves M8 and above to the chip.
+Saloum-LJC is handed over as one hard block, ``saloum``, which contains its eight lane partitions (``saloum_lane``, instances ``u_lane0`` to ``u_lane7``) as routed macros. The west edge abuts the eight digitizer slices, one per band with lane 0 at the south, and takes the pass-through bus from the trigger block. The east edge faces the acquisition-memory controller, which takes the pass-through bus, and the host, which drives the command stream and takes the result stream. The block routes on M1 to M7, and the chip routes over it on M8 and above only.
 
-Views
------
+The outline is 199.530 × 399.060 µm. The partitions (131.058 × 45.630 µm) stand on a band pitch of 50.304 µm, so band N runs from y = 50.304 N µm to 45.630 µm above that, and the digitizer slices should be placed at the same pitch. A strip 1.836 µm wide lies between the west die edge and the partitions and holds one buffer for each west port.
 
-The block is handed over with the following views, which make builds from a clean checkout with the installed tools.
+The design is not signed off. The views are written from the best routed database of each level, and ``signoff/pending`` lists each miss with its figure.
+
+Hand-off views
+--------------
+
+``make lane-views`` and ``make top-views`` write the views of a level into ``build/saloum_lane/views/`` and ``build/saloum/views/``. The top target builds the partition first. Both levels get the same set of files, named after the level.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the full layout of the top with the eight partitions
-   * - LEF
-     - outline, pins, routing obstructions on M1 to M7, supply pins on M7
-   * - Liberty
-     - timing model of the block at SS (0.63 V, 100 C) and FF, from the routed layout
-   * - Verilog netlist
-     - the routed netlist, hierarchical with ``saloum_lane`` as a module
-   * - SPEF
-     - parasitics of the top and of the partition
-   * - SDC
-     - the constraints of each mode, ``func`` and ``shift``
+     - Stage in the manifest
+   * - ``LEVEL.gds``
+     - The layout, streamed from the routed DEF with the cell layouts and, at the top, the partition layout. The SRAM macros are empty cells because the PDK has no layout for them, so they must be replaced by the memory layouts at chip assembly.
+     - ``gds``
+   * - ``LEVEL.lef``
+     - Abstract with the outline, the signal pins, the supply pins (M6 in the partition, M7 at the top) and an obstruction over each layer that the level uses.
+     - ``views ss``
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written from the routed layout and its SPEF under the ``func`` constraints.
+     - ``views ss``, ``views tt``, ``views ff``
+   * - ``LEVEL.v``
+     - The routed netlist without fill, decap and tap cells. The top netlist instantiates ``saloum_lane``, whose netlist is the partition view.
+     - ``finish``
+   * - ``LEVEL.spef``
+     - Parasitics extracted from the routed layout. The PDK has one set of extraction rules, so all three corners read this file.
+     - ``finish``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode, as the sign-off configuration of the level lists them.
+     - ``constraints func``, ``constraints shift``
+   * - ``manifest.csv``
+     - One row per file with its name, stage, source file in the build folder, SHA-256 and the commit of the checkout, which ends in ``-dirty`` when a tracked file differs from that commit.
+     -
 
-Timing in the Liberty view rests on the typical-only SRAM model with a 10% derate, so its figures are estimates. Until the design is signed off, the views come from the best routed layout, and the README states what is not met.
+The folder is written beside the old one and swapped in only when all files have been copied, and ``make`` stops when a view is missing or empty.
 
-Placement and routing
----------------------
+The timing models carry the arcs of the ``func`` mode only. A model that also carried the ``scan_clk`` arcs left the partitions' ``scan_clk`` pins unclocked at the top in ``func`` (3,152 partition inputs unconstrained at the top's global placement), so it was withdrawn. The ``shift`` mode is therefore timed flat, from the netlists and SPEF of both levels, and the chip must time scan shift through the block in the same way. The models leave out the port driving cell that the constraints assume, so the driver of the chip counts in its own timing.
 
-The outline is a 1:2 rectangle with the long side west, about 170 × 340 µm, and is fixed at the first synthesis of the top (the specification, section Outline). Pin sides, bands and layers are given in the specification, section Pins and layers. The sample and pass-through pins of band N lie on the west edge in front of digitizer slice N, so the slices should be placed at the partition pitch of about 43 µm. The block uses M7 over its whole area, including its supply straps. The chip may route over it on M8 and above only.
+No port of the top reaches an SRAM without a register in between, so the arcs of the top's models do not rest on the SRAM view. The internal figures of the top that involve an SRAM path do, and they are estimates (section Measured figures).
+
+Pins
+----
+
+The port budgets assume a BUFx4_ASAP7_75t_R driver and a 4 fF load. Minimum delays are 0. The sample ports count from the forwarded clock at its pin. The other budgets count from the mean arrival of their clock at the registers of the block, so the chip must clock its registers on these ports at that mean insertion (section Clocks). In ``shift`` every input and output has 4,000 ps against the mean arrival of ``scan_clk``.
+
+Top edges
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and place
+     - Layers
+     - Clock
+     - Budget in ``func``
+     - Counted from
+   * - ``lane_clkN``
+     - west, band N, beside the partition's ``lane_clk`` pin
+     - M4
+     - clock port
+     -
+     -
+   * - ``lane_dataN[127:0]``, ``lane_validN``
+     - west, band N
+     - M4, M6
+     - ``lane_clkN``
+     - input 350 ps
+     - ``lane_clkN`` at the pin
+   * - ``lane_rst_nN``
+     - west, band N
+     - M4
+     - asynchronous
+     - at most 1,000 ps to the synchronizer, no hold check
+     -
+   * - ``acq_in_data[64N+63:64N]``, ``acq_in_ctrl[2N+1:2N]``
+     - west, band N
+     - M4, M6
+     - ``acq_clk``
+     - input 400 ps
+     - mean arrival
+   * - ``acq_out_data[64N+63:64N]``, ``acq_out_ctrl[2N+1:2N]``
+     - east, band N
+     - M4, M6
+     - ``acq_clk``
+     - output 360 ps
+     - mean arrival
+   * - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
+     - east, band N
+     - M4, M6
+     - ``scan_clk``, and in ``func`` each ``scan_out`` bit against the clock of its chain
+     - output 360 ps on ``scan_out``
+     - mean arrival
+   * - ``core_clk``, ``acq_clk``, ``scan_clk``
+     - east, mid-height
+     - M6
+     - clock ports
+     -
+     -
+   * - ``core_rst_n``, ``acq_rst_n``
+     - east, mid-height
+     - M6
+     - asynchronous
+     - at most 1,000 ps to the synchronizer, no hold check
+     -
+   * - ``s_axis_*``, ``m_axis_*``
+     - east, mid-height
+     - M6
+     - ``core_clk``
+     - input 450 ps, output 450 ps
+     - mean arrival
+   * - ``scan_en``, ``test_mode``
+     - east, mid-height
+     - M6
+     - static
+     - held at 0 in ``func`` and at 1 in ``shift``
+     -
+   * - ``scan_in[87:64]``, ``scan_out[87:64]``
+     - east, mid-height
+     - M6
+     - ``scan_clk``, and in ``func`` ``scan_out[86:64]`` against ``core_clk`` and ``scan_out[87]`` against ``acq_clk``
+     - output 360 ps on ``scan_out``
+     - mean arrival
+
+Each west pin of the top sits level with the partition pin that it reaches and on the same layer, and its strip buffer stands between the two. A band has 197 west pins, which alternate between M4 and M6 along the partition edge. On the east edge the band groups take the height of their band, and the mid-height group lies between y = 181.5 and 217.6 µm on the rebuilt outline. Any pin that would land on an M6 supply strap is moved to M4 on both edges.
+
+Partition edges
+~~~~~~~~~~~~~~~
+
+The partition pins face the top only. Their budgets are derived in the specification, section Partition port budgets, and the partition's constraints hold them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Clock
+     - Budget
+     - Counted from
+   * - ``lane_data[127:0]``, ``lane_valid``
+     - west
+     - M4, M6
+     - ``lane_clk``
+     - input 350 ps plus the strip's data-minus-clock buffer delay, which stays at 0 until a routed top measures it
+     - ``lane_clk`` at the pin
+   * - ``lane_clk``, ``lane_rst_n``
+     - west, ``lane_clk`` at mid-height
+     - M4
+     - clock, asynchronous reset
+     -
+     -
+   * - ``acq_in[65:0]``
+     - west
+     - M4, M6
+     - ``acq_clk``
+     - input 400 ps, hold from the pin
+     - mean arrival
+   * - ``acq_out[65:0]``, ``acq_rst_n``
+     - east
+     - M4, M6
+     - ``acq_clk``
+     - output 480 ps, input 520 ps
+     - mean arrival
+   * - ``lag_data``, ``own_data``, ``lag_valid``, ``mac_clear``, ``mac_dump``, ``cfg_data``, ``cfg_write``, ``core_rst_n``
+     - east
+     - M4, M6
+     - ``core_clk``
+     - input 650 ps
+     - mean arrival
+   * - ``err_data``, ``err_valid``, ``eb_level``, ``dump_data``, ``dump_valid``, ``stat_*``
+     - east
+     - M4, M6
+     - ``core_clk``
+     - output 600 ps
+     - mean arrival
+   * - ``scan_out[7:0]``
+     - east
+     - M4, M6
+     - the clock of each chain in ``func``
+     - output 480 ps
+     - mean arrival
+   * - ``core_clk``, ``acq_clk``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - east, clocks at mid-height
+     - M4, M6
+     - clock ports and static inputs
+     -
+     -
 
 Clocks
 ------
 
-The chip supplies four kinds of clock.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup / hold
+     - Path from the port
+   * - ``core_clk``
+     - 1.00 ns
+     - 30 / 8 ps
+     - Port buffer (BUFx16f) at the east entry, then the test mux ``u_core_mux``. After the mux a partition trunk runs west along mid-height to one tap per band, which drives the partition's ``core_clk`` pin and then its mux ``u_core_clk_mux``. A register trunk beside it feeds the top's registers and the SRAM offset chains of each band.
+   * - ``acq_clk``
+     - 0.80 ns
+     - 24 / 8 ps
+     - The same as ``core_clk``, through ``u_acq_mux`` at the top and ``u_acq_clk_mux`` in each partition.
+   * - ``lane_clkN``
+     - 1.00 ns
+     - 30 / 8 ps
+     - Strip clock buffer (BUFx4f) beside the west pin, then the partition's ``lane_clk`` pin and its mux ``u_lane_clk_mux``.
+   * - ``scan_clk``
+     - 10.0 ns
+     - 30 / 8 ps
+     - Enters on the east edge at mid-height and passes a port buffer (BUFx4f) at each level on its way to the second input of each test mux. Used in ``shift`` only.
+
+The functional clocks are asynchronous to each other. ``core_clk`` and the lane clocks must share one frequency reference, because an elastic buffer absorbs phase drift only (section Resets and lane status).
+
+The register trunk is delayed so that the top's registers are clocked with the partition registers, about 253 ps after the partition pins on ``core_clk`` and 103 ps on ``acq_clk`` (the mean insertion of the routed partition at SS). The budgets at SS with the late derate are 310 ps from the port to the partition pins with a spread of 50 ps, 230 ps inside a partition and 600 ps in all for ``core_clk``, and 350 ps from the port for a lane clock (50 ps for the strip buffer and its wire, 270 ps for the lane tree and 30 ps for late offsets). Skew is held to 80 ps within a partition and 100 ps across the hierarchy, scheduled offsets excluded.
+
+The insertion that the chip sees at each port, and that the mean-arrival budgets count from, is given in section Measured figures. It was measured on the first routed top, which had neither the port buffers, the sized muxes nor the trunks, and it will change with the rebuilt top.
+
+The mode is changed only while every reset is asserted (``core_rst_n``, ``acq_rst_n`` and ``lane_rst_n0`` to ``lane_rst_n7``), because the test muxes are plain gates and can glitch. In ``shift`` both ``test_mode`` and ``scan_en`` are 1 and all domains run on ``scan_clk``. Only ``func`` and ``shift`` are constrained. A capture cycle (``test_mode`` at 1, ``scan_en`` at 0) runs every domain on ``scan_clk`` and is not timed.
+
+Skew schedule
+-------------
+
+Offsets are scheduled inside the block where a path cannot be pipelined, and the chip sees them only as part of the insertion. Each offset is given at SS against the mean arrival of the unscheduled registers of its clock, positive for a later clock, and lies inside the window that the schedule solver left for its group. The routed arrival is that of the register of the group farthest from the offset, measured at SS with the late derate by ``scripts/check_scheduled_arrivals.tcl`` against the same mean, and the error is that arrival less the offset. An error beyond 25 ps is a miss.
+
+Both tables are written by ``scripts/schedule_table.py`` from the committed schedule file of the level and the output of the arrival check on its routed database, for example ``python3 scripts/schedule_table.py constraints/saloum_lane_skew_schedule.csv arrivals.log --update doc/integration.rst --marker partition``. They must be written again after each routed build.
+
+Partition
+~~~~~~~~~
+
+The offsets balance the stages of the CDR loop, whose latency is fixed. Routed arrivals are from run saloum_lane_signoff_4.
+
+.. begin partition
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Frequency
-     - Source
-     - Notes
-   * - ``core_clk``
-     - 1.00 GHz
-     - chip PLL
-     - must share its frequency reference with the digitizer clocks
-   * - ``lane_clk0`` to ``lane_clk7``
-     - 1.00 GHz
-     - forwarded by each digitizer slice with its samples
-     - phase free and drifting, asynchronous to every other clock
-   * - ``acq_clk``
-     - 1.25 GHz
-     - the bus clock of the neighbouring blocks
-     - asynchronous to every other clock
-   * - ``scan_clk``
-     - 100 MHz
-     - test controller
-     - used in shift mode only
+   * - Group
+     - Clock
+     - Registers
+     - Offset
+     - Window
+     - Worst routed arrival
+     - Error
+     - Reason
+   * - ``lane_cfg``
+     - ``lane_clk``
+     - ``u_config/lane_cfg*``
+     - −16.3 ps
+     - −27.2 ps to −5.3 ps
+     - −32.1 ps
+     - −15.8 ps
+     - configuration register that feeds the unit-interval step into the L5 and L6 products; it changes only on a configuration load
+   * - ``l5``
+     - ``lane_clk``
+     - ``u_crossing_timer/crossing_lower*``, ``u_crossing_timer/crossing_partial*``, ``u_crossing_timer/timer_kept*``
+     - +11.6 ps
+     - +6.2 ps to +20.8 ps
+     - −8.7 ps
+     - −20.3 ps
+     - crossing times launched into the L6 phase-error rows
+   * - ``l6``
+     - ``lane_clk``
+     - ``u_cdr_loop/error_sum_row*``, ``u_cdr_loop/error_carry_row*``
+     - +20.0 ps
+     - +11.8 ps to +26.4 ps
+     - +5.6 ps
+     - −14.4 ps
+     - carry-save rows of the four phase errors between L6 and the L7 error sum
+   * - ``l7``
+     - ``lane_clk``
+     - ``u_cdr_loop/frequency*``, ``u_cdr_loop/proportional*``, ``u_cdr_loop/error_word*``
+     - +24.9 ps
+     - +15.4 ps to +30.0 ps
+     - +14.1 ps
+     - −10.8 ps
+     - frequency and proportional terms and the error word between the L7 sum and the L8 phase update
+   * - ``l8``
+     - ``lane_clk``
+     - ``u_cdr_loop/phase*``
+     - +25.1 ps
+     - +10.6 ps to +30.0 ps
+     - +6.8 ps
+     - −18.3 ps
+     - phase register between its L8 update and its first use at L6
 
-The port budgets and what they count from are given in the specification, section Top port budgets. The sample ports are timed against the forwarded ``lane_clkN`` at its pin, so the digitizer must hold its data valid window against the clock edge that it sends. The other ports count from the mean clock arrival at the block registers, so the chip must balance ``core_clk`` and ``acq_clk`` to the insertion that the Liberty view reports for them.
+.. end partition
 
-The elastic buffer of each lane absorbs a limited phase drift between ``lane_clkN`` and ``core_clk``, counted from the last reset of that lane or of the core (the specification, section Elastic buffer). A drift beyond it raises the overflow or underflow flag of the lane, and a reset of the lane centres the buffer again. The chip must therefore keep the two clocks on one frequency reference.
+Top
+~~~
 
-Resets
-------
+The SRAM offsets buy time on the read into the registers beside the macro pins and repair the input hold of the macros. They rest on the typical-only SRAM view with its 10% derate, so they are estimates. Routed arrivals are from run saloum_top_2, where 22 registers of ``lag_bus`` arrive 25.1 to 32.5 ps early.
 
-The three kinds of reset are asynchronous at the ports, active low, and may be asserted and released in any order and in any cycle. Each must be held low for at least 16 ns with the clocks that it clears running. The edge at which each reset takes and leaves effect is given in the specification, section Reset timing, and what each clears is given in the Interface document, section Resets.
+.. begin top
 
-After every core reset the host must send the one-beat null packet first, because the command decoder drops beats up to the first ``s_axis_tlast``. Configuration is not lost by a lane reset. It is sent to the lane again from the core side when the reset ends.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - Group
+     - Clock
+     - Registers
+     - Offset
+     - Window
+     - Worst routed arrival
+     - Error
+     - Reason
+   * - ``block_buffer0``
+     - ``core_clk``
+     - ``g_slice*0*.u_block_buffer/u_macro``
+     - −64.0 ps
+     - −150.0 ps to −64.0 ps
+     - −51.9 ps
+     - +12.1 ps
+     - block buffer of slice 0: early for its read into the lag shifter and for the SRAM input hold
+   * - ``cov_memory0``
+     - ``core_clk``
+     - ``g_slice*0*.u_cov_memory/u_macro``
+     - −63.2 ps
+     - −150.0 ps to −63.2 ps
+     - −67.7 ps
+     - −4.5 ps
+     - covariance bank memory of slice 0: early for its read into the bank and the peak finder and for the SRAM input hold
+   * - ``block_buffer1``
+     - ``core_clk``
+     - ``g_slice*1*.u_block_buffer/u_macro``
+     - −62.6 ps
+     - −150.0 ps to −62.6 ps
+     - −37.8 ps
+     - +24.8 ps
+     - block buffer of slice 1: early for its read into the lag shifter and for the SRAM input hold
+   * - ``cov_memory1``
+     - ``core_clk``
+     - ``g_slice*1*.u_cov_memory/u_macro``
+     - −64.6 ps
+     - −150.0 ps to −64.6 ps
+     - −67.1 ps
+     - −2.5 ps
+     - covariance bank memory of slice 1: early for its read into the bank and the peak finder and for the SRAM input hold
+   * - ``block_buffer2``
+     - ``core_clk``
+     - ``g_slice*2*.u_block_buffer/u_macro``
+     - −62.8 ps
+     - −150.0 ps to −62.8 ps
+     - −63.4 ps
+     - −0.6 ps
+     - block buffer of slice 2: early for its read into the lag shifter and for the SRAM input hold
+   * - ``cov_memory2``
+     - ``core_clk``
+     - ``g_slice*2*.u_cov_memory/u_macro``
+     - −62.8 ps
+     - −150.0 ps to −62.8 ps
+     - −39.0 ps
+     - +23.8 ps
+     - covariance bank memory of slice 2: early for its read into the bank and the peak finder and for the SRAM input hold
+   * - ``block_buffer3``
+     - ``core_clk``
+     - ``g_slice*3*.u_block_buffer/u_macro``
+     - −62.8 ps
+     - −150.0 ps to −62.8 ps
+     - −51.4 ps
+     - +11.4 ps
+     - block buffer of slice 3: early for its read into the lag shifter and for the SRAM input hold
+   * - ``cov_memory3``
+     - ``core_clk``
+     - ``g_slice*3*.u_cov_memory/u_macro``
+     - −62.0 ps
+     - −150.0 ps to −62.0 ps
+     - −79.2 ps
+     - −17.2 ps
+     - covariance bank memory of slice 3: early for its read into the bank and the peak finder and for the SRAM input hold
+   * - ``block_buffer4``
+     - ``core_clk``
+     - ``g_slice*4*.u_block_buffer/u_macro``
+     - −62.4 ps
+     - −150.0 ps to −62.4 ps
+     - −59.7 ps
+     - +2.7 ps
+     - block buffer of slice 4: early for its read into the lag shifter and for the SRAM input hold
+   * - ``cov_memory4``
+     - ``core_clk``
+     - ``g_slice*4*.u_cov_memory/u_macro``
+     - −63.6 ps
+     - −150.0 ps to −63.6 ps
+     - −55.9 ps
+     - +7.7 ps
+     - covariance bank memory of slice 4: early for its read into the bank and the peak finder and for the SRAM input hold
+   * - ``block_buffer5``
+     - ``core_clk``
+     - ``g_slice*5*.u_block_buffer/u_macro``
+     - −62.6 ps
+     - −150.0 ps to −62.6 ps
+     - −59.7 ps
+     - +2.9 ps
+     - block buffer of slice 5: early for its read into the lag shifter and for the SRAM input hold
+   * - ``cov_memory5``
+     - ``core_clk``
+     - ``g_slice*5*.u_cov_memory/u_macro``
+     - −63.6 ps
+     - −150.0 ps to −63.6 ps
+     - −71.0 ps
+     - −7.4 ps
+     - covariance bank memory of slice 5: early for its read into the bank and the peak finder and for the SRAM input hold
+   * - ``block_buffer6``
+     - ``core_clk``
+     - ``g_slice*6*.u_block_buffer/u_macro``
+     - −62.4 ps
+     - −150.0 ps to −62.4 ps
+     - −67.5 ps
+     - −5.1 ps
+     - block buffer of slice 6: early for its read into the lag shifter and for the SRAM input hold
+   * - ``cov_memory6``
+     - ``core_clk``
+     - ``g_slice*6*.u_cov_memory/u_macro``
+     - −62.6 ps
+     - −150.0 ps to −62.6 ps
+     - −51.3 ps
+     - +11.3 ps
+     - covariance bank memory of slice 6: early for its read into the bank and the peak finder and for the SRAM input hold
+   * - ``block_buffer7``
+     - ``core_clk``
+     - ``g_slice*7*.u_block_buffer/u_macro``
+     - −62.8 ps
+     - −150.0 ps to −62.8 ps
+     - −51.1 ps
+     - +11.7 ps
+     - block buffer of slice 7: early for its read into the lag shifter and for the SRAM input hold
+   * - ``cov_memory7``
+     - ``core_clk``
+     - ``g_slice*7*.u_cov_memory/u_macro``
+     - −48.2 ps
+     - −150.0 ps to −48.2 ps
+     - −50.1 ps
+     - −1.9 ps
+     - covariance bank memory of slice 7: early for its read into the bank and the peak finder and for the SRAM input hold
+   * - ``lag_bus``
+     - ``core_clk``
+     - ``u_lag_bus/lag_data*``, ``u_lag_bus/own_data*``
+     - 0.0 ps
+     - −150.0 ps to 0.0 ps
+     - −32.5 ps
+     - −32.5 ps
+     - lag_bus source registers: early launch of the broadcast to the farthest partition
 
-The block has 88 scan chains of at most about 500 flip-flops. Bits 8N to 8N + 7 of ``scan_in`` and ``scan_out`` belong to partition N and bits 64 to 87 to the top. In shift mode ``test_mode`` and ``scan_en`` are both 1, every clock domain runs on ``scan_clk``, and a load takes about 500 cycles (5 µs). ``test_mode`` is changed only with every reset asserted, because the clock muxes are not glitch-free. Only ``func`` and ``shift`` are constrained and signed off. A capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0, runs every domain on ``scan_clk`` and is not timed.
+.. end top
 
 Power
 -----
 
-The supply pins (``VDD``, ``VSS``) are the M7 straps, which run over the whole block. The chip connects its M8 grid to every strap. The nominal supply is 0.7 V, and timing is signed off at 0.63 V. The static IR drop inside the block is limited to 3% of the rail, counted from the M7 pins, and the drop of the chip grid up to those pins is not part of it. For IR analysis the 16 macros draw 20 mW. The logic power is taken from the activity of the sustained workload run and is not yet measured.
+The supply pins of the block are its M7 straps, ``VDD`` and ``VSS``, 0.544 µm wide at a pitch of 10.8 µm and running the full height, and each strap carries a pin. A narrow pair (0.16 µm) over the west strip carries pins too. On the rebuilt outline each net has 20 pins. The chip must connect its grid to all of them. The partitions have their supply pins on their own M6 straps, which the top's M7 straps join.
+
+The static IR drop is limited to 3% of the 0.70 V rail, counted from the M7 pins with ideal supplies. The drops of the two levels add, so the partition is allowed 1% (7 mV) and the top 2% (14 mV). The drop of the chip grid up to the M7 pins is not part of it. For IR analysis a 128x64 macro draws 1.0 mW and a 256x64 macro 1.5 mW, 20 mW for the 16 macros.
+
+The power comes from sign-off's power check on the routed netlist with extracted parasitics, at TT in ``func``, with the activity of the testbench run ``test=workload``. That run plays samples into every lane, captures a block, searches it and reads the sums and peaks back, over 23,267.5 ns. Its activity comes from a simulation without cell delays, so glitch power is left out. At the top each partition counts with the power of its own run, and the SRAMs with their typical-only view and the per-macro figures above, so the top's power and IR drop are estimates. The figures are in section Measured figures.
+
+Resets and lane status
+----------------------
+
+The resets ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n7`` and ``acq_rst_n`` are active low and asynchronous at the ports. Both edges of each pass a two-stage synchronizer in the domain that it clears, so the clocks must run while a reset is asserted. Each reset must be held low for at least 16 cycles of every clock that it clears, and a pulse of 16 ns covers every clock (20 cycles of ``acq_clk``). The resets may be asserted and released in any order and in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Ports while in reset
+     - In reset from edge
+     - Out of reset at edge
+   * - ``core_rst_n``
+     - the ``core_clk`` registers of both levels, the read side of each elastic buffer, the engine and both streams
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low
+     - 5 or 6
+     - 5 or 6
+   * - ``lane_rst_nN``
+     - the sample pipeline, loop and write side of the elastic buffer of lane N
+     - ``lane_validN`` ignored
+     - 4 or 5
+     - 4 or 5
+   * - ``acq_rst_n``
+     - the control bits of both pass-through stages
+     - ``acq_out_ctrl`` at 0
+     - 5 or 6
+     - 5 or 6
+
+The edges are counted on the clock of the domain after the port falls or rises. An elastic buffer and the configuration and status crossings of a lane are cleared as a unit by either reset of that lane, and their far side follows three or four edges of its own clock later.
+
+After a core reset the host must first send the null packet, a one-beat ``NOP`` with ``s_axis_tlast`` set, because the command decoder drops beats up to and including the next beat with ``s_axis_tlast``. A result packet cut by a core reset is not finished, so the receiver should drop a partial packet when it resets the core. After a core reset the covariance banks are cleared before the engine takes a command, and the peaks read as not valid.
+
+When either reset of a lane ends, the core side sends the lane its configuration word again. After a lane reset the lane runs on reset values until that transfer completes. After a core reset alone the word sent is the reset word, and the lane keeps its previous word until the transfer completes.
+
+A lane that delivers no word in some cycle of a capture, for example because its ``lane_clkN`` stopped or its reset was asserted, has its invalid flag set for that block. The flag is also set when the overflow or underflow flag of its elastic buffer is set at the end of the capture. It is reported in bits ``[55:48]`` of the done packet's header and in bit 3 of the lane's status beat. The capture stays busy for 24 cycles after its last word so that a flag raised during the capture is seen. The overflow and underflow flags are sticky until either reset of the lane.
+
+The elastic buffer of each lane absorbs a limited phase drift of ``lane_clkN`` against ``core_clk``, counted from the last reset of the lane or of the core. The specification derives the margins in section Elastic buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drift of ``lane_clkN``
+     - Absorbed without a flag, for every start phase
+     - Flag raised beyond
+   * - late (toward underflow)
+     - 1 ns
+     - 2 ns
+   * - early (toward overflow)
+     - 2 ns
+     - 3 ns
+
+Between the guaranteed margin and the flag the outcome depends on the start phase. The Design review, finding R1, asked for 3 ns in both directions, which an eight-entry buffer with two-stage synchronizers cannot give, and this stands as a listed miss. A reset of the lane centres the buffer again.
+
+Scan
+----
+
+The block has 88 chains. Each stays within one clock domain and one level and is stitched in placement order within the registers of one clock gate. No chain ends on the first stage of a synchronizer. The partition chains pass straight to the top ports, chain k of partition N on bit 8N + k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Level
+     - Domain
+     - Flip-flops per chain
+     - Run
+   * - ``8N`` to ``8N+2``
+     - partition N
+     - ``lane_clk``
+     - 324, 324, 325
+     - saloum_lane_signoff_4
+   * - ``8N+3`` to ``8N+6``
+     - partition N
+     - ``core_clk``
+     - 322, 323, 322, 323
+     - saloum_lane_signoff_4
+   * - ``8N+7``
+     - partition N
+     - ``acq_clk``
+     - 67
+     - saloum_lane_signoff_4
+   * - 64 to 86
+     - top
+     - ``core_clk``
+     - 463, and 464 on bits 75 and 86
+     - saloum_top_2
+   * - 87
+     - top
+     - ``acq_clk``
+     - 532
+     - saloum_top_2
+
+A partition holds 2,330 scan flip-flops and the top 11,183, a count that the rebuilt top keeps. The longest chain sets the load at 532 shift cycles, 5.32 µs at the 100 MHz of ``scan_clk``. The lengths of a build are in ``build/LEVEL/scan_chains.csv``, which the scan shift simulation reads.
+
+Measured figures
+----------------
+
+The top figures come from the first routed top (run saloum_top_2), which was built before the revision at RTL freeze, on a 184.896 × 369.360 µm outline without the west strip, the clock trunks or a pin on every M7 strap. They will be replaced by the figures of the rebuilt top. The partition figures come from its rebuild for that revision (run saloum_lane_signoff_4), except where another run is named. Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - top, ``core_clk`` mean arrival at the port registers, SS / TT / FF
+     - 550.2 / 412.7 / 336.3 ps
+     - saloum_top_2
+   * - top, ``acq_clk`` mean arrival at the port registers, SS / TT / FF
+     - 390.4 / 303.1 / 254.0 ps
+     - saloum_top_2
+   * - top, ``scan_clk`` mean arrival at the port registers in ``shift``, SS
+     - 610.9 ps
+     - saloum_top_2
+   * - top, port registers from their clock's mean, SS
+     - 99.3 ps on ``core_clk`` (limit 50), 49.6 ps on ``acq_clk`` (limit 40)
+     - saloum_top_2
+   * - top, ``core_clk`` insertion and skew at the top's registers
+     - 703.8 ps, 204.1 ps
+     - saloum_top_2
+   * - top, ``core_clk`` at the partition pins
+     - up to 439.1 ps, spread 67.5 ps
+     - saloum_top_2
+   * - flat, insertion and skew to the registers of both levels
+     - ``core_clk`` 733.5 ps and 233.9 ps, ``acq_clk`` skew 131.0 ps, lane clocks 219.7 ps and 35.8 ps
+     - saloum_top_2
+   * - partition, insertion (maximum and mean) and skew from its pins
+     - ``lane_clk`` 229.0, 199.7 and 28.0 ps, ``core_clk`` 269.9, 253.4 and 42.3 ps (budget 230 ps), ``acq_clk`` 104.1, 102.7 and 4.1 ps
+     - saloum_lane_signoff_4
+   * - top, setup at SS and hold at FF in ``func``
+     - −20.8 ps (48 endpoints, worst from ``s_axis_tvalid``), −7.5 ps (76 endpoints, worst at a block-buffer data input, an estimate)
+     - saloum_top_2
+   * - top, hold in ``shift`` at SS / TT / FF
+     - −158.8 / −115.7 / −94.2 ps
+     - saloum_top_2
+   * - flat timing across the hierarchy
+     - ``func`` setup +1.7 ps at SS and hold −20.2 ps at FF, ``shift`` hold −14.6 ps
+     - saloum_top_2
+   * - top, worst SRAM path setup slack at SS beyond the derate (at least 100 ps)
+     - 436.7 ps, estimate
+     - saloum_top_2
+   * - partition, setup at SS and hold at FF in ``func``
+     - −31.6 ps (29 endpoints, worst from ``cfg_write``), −10.2 ps (15 endpoints, worst from ``acq_in``)
+     - saloum_lane_signoff_4
+   * - partition, hold in ``shift`` at SS / FF
+     - +9.5 / −0.05 ps (at the ``lane_rst_n`` synchronizer)
+     - saloum_lane_signoff_4
+   * - top, power at TT on ``test=workload``
+     - 180.8 mW, of which 163.7 mW in the partitions (12.31 mW each, from run saloum_lane_signoff_3) and SRAMs, estimate
+     - saloum_top_2
+   * - partition, power at TT on ``test=workload``
+     - 12.16 mW (clock tree 3.39 mW, leakage 0.04 mW)
+     - saloum_lane_signoff_4
+   * - top, static IR drop (limit 2%)
+     - 3.92% on ``VDD`` (27.5 mV), 1.31% on ``VSS``, fed at 17 pin shapes per net, estimate
+     - saloum_top_2
+   * - partition, static IR drop (limit 1%)
+     - 0.64% on ``VDD`` (4.5 mV), 0.34% on ``VSS``, fed at 9 pin shapes per net
+     - saloum_lane_signoff_4
+   * - cells and area
+     - partition 26,934 cells (3,427 µm²) in 5,980 µm², top 46,552 cells (7,431 µm²)
+     - saloum_lane_signoff_4, saloum_top_2
+   * - utilization (limits 58% and 52%)
+     - partition 57.68%, top 55.88%
+     - saloum_lane_signoff_4, saloum_top_2
+   * - hold buffers (limits 8% and 10% of cell area)
+     - partition 5.79% (2,723), top 6.99% (7,121)
+     - saloum_lane_signoff_4, saloum_top_2
+   * - SLVT share (limit 25%)
+     - partition 7.11%, top 0.95%
+     - saloum_lane_signoff_4, saloum_top_2
+   * - router markers
+     - partition 0, top 121 on the partitions' east pin edge
+     - saloum_lane_signoff_4, saloum_top_2
+   * - scan shift simulation
+     - passes on 88 chains of up to 532 flip-flops
+     - saloum_top_2
+
+What was run
+------------
+
+The partition figures of run saloum_lane_signoff_4 come from its full sign-off run and from the project's clock tree, scheduled arrival, utilization, hold-buffer and SLVT checks on the routed partition. The sign-off run ended in FAIL on slack (the figures above and 5 ``acq_out`` endpoints at −15.8 ps) and on its comparison with the recorded figures of the previous outline, with the missing ``scan_clk`` port buffer open. The top figures come from sign-off and the project's checks on the first routed top, with the partition of run saloum_lane_signoff_3 inside it.
+
+The following were not run. No level has been through ``make views`` with the manifest yet. The ``lane_clkN`` insertion from the top port through the strip buffer, the IR drop with a pin on every M7 strap, and the clock trunks of the top have not been measured on a routed top. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The ``shift`` mode is not modelled in the timing views.
