@@ -141,8 +141,8 @@ Second review
    * - S1
      - The sample ports were to be signed off against the mean clock arrival at the registers, while each digitizer forwards ``lane_clkN`` with its samples. The real hold check runs from the clock at the port through the whole lane tree, so a failing hold of about that insertion would pass.
      - high
-     - The sample ports are timed against ``lane_clkN`` at its pin, and the sample registers sit on an early branch to keep the hold repair small (specification, section Sample ports). This is open until the port budget and the partition constraints use pin timing for these ports.
-     - planned: FF hold on the sample ports in sign-off timing of the partition, and the hold-buffer area script
+     - The sample ports are timed against ``lane_clkN`` at its pin, and the sample registers sit on an early branch to keep the hold repair small (specification, section Sample ports). Both levels and the locked top limit now time them from the plain ``lane_clkN`` at every corner.
+     - Sign-off timing of the partition under pin timing (record Resized partition and its fourth sign-off run): no sample port misses hold at any corner, +7.9 ps at FF read in OpenSTA on the same layout. The hold-buffer area script reads 5.79%
    * - S2
      - A lane that stopped delivering words during a capture had no defined outcome.
      - medium
@@ -158,3 +158,38 @@ Second review
      - high
      - The own word is read a group ahead, in a cycle that the lagged read leaves free, into a next-own register.
      - ``test=workload``, and the size test at 1, 2 and 3, whose sums cover every pass
+
+Revision review
+---------------
+
+The revision of the plan at RTL freeze, which sized the outline and the clock budgets from the first full build, was reviewed once by reading it against the requirements and the measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - V1
+     - The outline was sized from sign-off's cell areas, which leave out the taps and end caps that the utilization check counts. At 58% and 52% the die then needed 78,772 µm², and the floating-point ceiling of an exact multiple added a site column to it.
+     - high
+     - The outline goals are a partition of at most 6,050 µm² and a die of at most 80,000 µm², derived from the check's own areas plus the west strip. Both floor plans take each ceiling on a count rounded to 10⁻⁶ first (specification, section Outline).
+     - The floor plans of both levels at 754ec71 and 3559925: a partition of 131.058 × 45.630 µm (5,980.2 µm², 169 rows of 2,427 sites) and a die of 199.530 × 399.060 µm (79,624.4 µm²), read by sign-off's ``die_area_um2`` goal on the partition (runs/, record Resized partition and its fourth sign-off run). The routed partition stands at 57.68% in ``scripts/check_utilization.tcl``
+   * - V2
+     - A strip wider than about 1.2 µm carries the top's M5 and M6 straps to the partitions' west pin edge, where they cover about 12 of the 98 M6 pins of each band, as on the east edge of the first top route (121 markers).
+     - high
+     - The strip is fed by its rails and M7 only, and no top M5 or M6 strap reaches a pin edge of the partitions.
+     - VRUN2
+   * - V3
+     - The partition timed the sample ports from its mean ``lane_clk`` arrival, so its setup miss and its SS hold check were both off by about the lane tree's insertion.
+     - medium
+     - Both levels time ``lane_data`` and ``lane_valid`` from a plain ``lane_clk`` with no reference pin at every corner. The partition takes 350 ps plus the strip's data-minus-clock delay and a minimum of 0.
+     - Sign-off of the partition (record Resized partition and its fourth sign-off run): no sample port among the setup or hold misses at any corner. Read in OpenSTA on the same layout, the sample ports keep +294.9 ps of setup at SS and +79.5 ps (SS) and +7.9 ps (FF) of hold. Flat timing of these ports is listed with the top
+   * - V4
+     - 300 ps for the lane tree and 30 ps of late offsets leave 20 ps for the strip's clock buffer and its wire, which take more than that at SS with the derate.
+     - low
+     - The lane tree is budgeted at 270 ps from the partition pin, with 30 ps for late offsets and 50 ps for the strip. The core_clk sum is 540 ps with the derate.
+     - VRUN4

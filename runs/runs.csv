@@ -22,3 +22,7 @@ saloum_lane_signoff_3,saloum_lane,final,-39.0,-233.8,0.5,0,0,3450.6
 saloum_top_2,saloum,cts,-8.8,-232.0,-58.5,,,
 saloum_top_2,saloum,global_route,-19.1,-271.8,-74.0,0,,
 saloum_top_2,saloum,final,-13.8,-66.9,-7.5,0,121,7430.6
+saloum_lane_place_6,saloum_lane,detail_place,-7.7,-64.5,,,,
+saloum_lane_cts_5,saloum_lane,cts,-12.6,-125.7,3.7,,,
+saloum_lane_route_8,saloum_lane,global_route,-16.2,-285.2,4.6,0,,
+saloum_lane_signoff_4,saloum_lane,final,-31.6,-545.4,-10.2,0,0,3427.4
