@@ -5,7 +5,7 @@ Saloum-LJC measures lane-to-lane skew and correlated jitter on multi-lane serial
 
 What the user sees at the ports, the commands and the result packets is given in the Interface document and is not repeated here.
 
-The RTL is frozen at commit ec438e8, the last change to ``rtl/``. Later changes to the logic go through the flow (synthesis settings, repair and ECOs on the layout), and a change to the RTL needs a failing test or run of its own.
+The RTL was frozen at commit ec438e8. One change followed, at fe1e2f1, which feeds the partitions' ``core_clk`` and ``acq_clk`` pins after the top's test muxes, because the first top sign-off run found those pins unclocked in ``shift`` (section Clocks and modes). Later changes to the logic go through the flow (synthesis settings, repair and ECOs on the layout), and a change to the RTL needs a failing test or run of its own.
 
 Design
 ------
