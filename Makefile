@@ -24,7 +24,7 @@ CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_2
 ROUTE_THREADS := 8
 KIT_LIBS := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_*_nldm_*.lib*))
 
-.PHONY: lane-% top-% kit synth partition floorplan pdn global_place detail_place schedule schedule-file scan cts shift_hold global_route detail_route finish gds views abstract all image check ci-lane signoff clean
+.PHONY: lane-% top-% kit synth partition floorplan pdn global_place detail_place schedule schedule-file scan cts shift_hold global_route detail_route eco finish gds views abstract all image check ci-lane signoff clean
 
 lane-%:
 	$(MAKE) LEVEL=saloum_lane BUILD=build/saloum_lane $*
@@ -93,8 +93,13 @@ global_route: shift_hold
 detail_route: global_route
 	$(call stage,detail_route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl $(SETTINGS),openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl)
 
-finish: detail_route
-	$(call stage,final.odb,$(BUILD)/detail_route.odb flow/finish.tcl $(SETTINGS) $(SDC) $(PARTITION_LIBS),$(OPENROAD) flow/finish.tcl)
+# repair of both modes on the extracted routed database, in which only the changed cells are legalized and only the
+# touched nets are routed again. The stage fails on any router marker.
+eco: detail_route
+	$(call stage,eco.odb,$(BUILD)/detail_route.odb flow/eco.tcl $(SETTINGS) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PARTITION_LIBS),THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call stage,final.odb,$(BUILD)/eco.odb flow/finish.tcl $(SETTINGS) $(SDC) $(PARTITION_LIBS),$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call stage,final.gds,$(BUILD)/final.def flow/gds.py $(PARTITION_GDS),klayout -zz -r flow/gds.py -rd top=$(LEVEL) -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds -rd lefs="$(LEFS)" -rd streams="$(CELL_GDS) $(PARTITION_GDS)" -rd black_boxes="fakeram.*")

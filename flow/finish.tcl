@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/$::env(LEVEL).tcl
 
 set corners {ss SS ff FF}
-read_design_db $build/detail_route.odb
+read_design_db $build/eco.odb
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,0 +1,428 @@
+source flow/common.tcl
+source flow/$::env(LEVEL).tcl
+
+# threads
+# make gives the counts, so that the stage can share the machine with other runs
+set threads $::env(THREADS)
+set route_threads $::env(ROUTE_THREADS)
+set_thread_count $threads
+
+set script [info script]
+set report $build/eco_report.txt
+set fill_list $build/eco_fill.txt
+set role [expr {[info exists ::env(ECO_ROLE)] ? $::env(ECO_ROLE) : "route"}]
+
+# sessions
+# one mode a session: set_mode does not switch back once a second mode exists, and read_spef on a second mode's scene
+# crashed the delay calculator. Extraction rewrites the routed wires in memory and broke detailed routing in the same
+# session, so the routing session never extracts.
+proc session {role args} {
+  global script
+  exec env ECO_ROLE=$role {*}$args openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+}
+
+proc append_report {text} {
+  global report
+  set channel [open $report a]
+  puts $channel $text
+  close $channel
+}
+
+proc read_timing {mode spef} {
+  global top corners
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_constraints constraints/${top}_$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc report_worst {label mode} {
+  global corners
+  foreach corner [dict keys $corners] {
+    foreach {check delay} {setup max hold min} {
+      # a path end is freed by the next search, so its figures are read at once
+      set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} continue
+      set slack [get_property [lindex $paths 0] slack]
+      set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+      set failing 0
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0] {
+        if {[get_property $path slack] < 0} {
+          incr failing
+        }
+      }
+      append_report [format "%-6s %-5s %-2s %-5s %8.1f ps %5d failing  %s" $label $mode $corner $check \
+        $slack $failing $endpoint]
+    }
+  }
+}
+
+# a threshold-voltage swap keeps the footprint and pins, so its wires stay
+proc layout {name} {
+  global layouts
+  if {![info exists layouts($name)]} {
+    set master [[ord::get_db] findMaster $name]
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      lappend shapes [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set layouts($name) [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+  }
+  return $layouts($name)
+}
+
+# cells and the terminals of every signal net
+proc snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [list {} [$bterm getName]]
+    }
+    dict set nets [$net getName] [lsort $terms]
+  }
+  return [list $cells $nets]
+}
+
+proc kept {cells inst} {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    return 0
+  }
+  lassign [dict get $cells $name] master x y
+  return [expr {[list $x $y] eq [$inst getLocation] && [layout $master] eq [layout [[$inst getMaster] getName]]}]
+}
+
+proc count_edits {before} {
+  lassign $before cells
+  set inserted 0
+  set resized 0
+  set swapped 0
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr inserted
+      continue
+    }
+    incr found
+    set master [lindex [dict get $cells $name] 0]
+    if {$master eq [[$inst getMaster] getName]} continue
+    incr resized
+    if {[layout $master] eq [layout [[$inst getMaster] getName]]} {
+      incr swapped
+    }
+  }
+  return [format "%d cells added, %d resized (%d by threshold voltage alone), %d removed" \
+    $inserted $resized $swapped [expr {[dict size $cells] - $found}]]
+}
+
+# hold endpoints that repair left
+# repair_timing -hold gives up on a few endpoints, so each gets one buffer ahead of its pin where setup can spare 50 ps,
+# about twice what the buffer costs at ss. insert_buffer crashed with the routed parasitics source, so it runs on
+# placement estimates
+proc mend_hold {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property $path slack] < 0} {
+      lappend ends [get_property $path endpoint]
+    }
+  }
+  est::set_parasitics_src placement
+  foreach pin $ends {
+    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$setup ne "" && [get_property $setup slack] < 50} continue
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_eco -net_name hold_eco
+  }
+  est::set_parasitics_src detailed_routing
+}
+
+# unchanged cells are locked around legalization, so that only new and resized cells move
+proc legalize {before} {
+  lassign $before cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![kept $cells $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# wires of every net whose terminals changed or whose cells moved
+proc destroy_touched_wires {before} {
+  lassign $before cells nets
+  lassign [snapshot] cells_now nets_now
+  set block [ord::get_db_block]
+  set touched {}
+  dict for {name terms} $nets_now {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $terms} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[kept $cells $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "[dict size $touched] touched nets, $destroyed of them still had wires"
+  return [dict size $touched]
+}
+
+# extraction
+if {$role eq "extract"} {
+  read_design_db $::env(ECO_DB)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+
+# timing, one mode and one corner a session as at sign-off
+if {$role eq "check"} {
+  set corner $::env(ECO_CORNER)
+  set corners [dict create $corner [string toupper $corner]]
+  read_design_db $::env(ECO_DB)
+  read_timing $::env(ECO_MODE) $::env(ECO_SPEF)
+  report_worst $::env(ECO_WHEN) $::env(ECO_MODE)
+  if {$::env(ECO_WHEN) eq "after"} {
+    report_checks -path_delay min_max -group_path_count 3 -digits 1 >> $build/eco_paths.txt
+  }
+  exit
+}
+
+# repair, one mode a session
+# nets that repair touches are timed on their incremental global routes and the rest on the extracted parasitics.
+# The changed cells are legalized and their nets lose their wires, to be routed in detail with the other round's
+if {$role eq "repair"} {
+  set mode $::env(ECO_MODE)
+  set corners {ss SS ff FF}
+  read_design_db $::env(ECO_DB)
+  read_timing $mode $::env(ECO_SPEF)
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
+  set block [ord::get_db_block]
+
+  # fill
+  # the list of fill lets the routing session put the old fill back where it still fits
+  if {$mode eq "shift"} {
+    set channel [open $fill_list w]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isFiller]} continue
+      puts $channel [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+    }
+    close $channel
+  }
+  remove_fillers
+  global_route -start_incremental
+  set before [snapshot]
+
+  # scan_clk port buffer
+  # sign-off wants a buffer at every port that switches, and scan_clk switches in shift. A port that already drives a
+  # single buffer is left alone
+  if {$mode eq "shift"} {
+    set port_net [[$block findBTerm scan_clk] getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      insert_buffer -net [$port_net getName] -buffer_cell [lindex $clock_buffers 0] \
+        -buffer_name scan_clk_buffer -net_name scan_clk_buffered
+    } else {
+      puts "scan_clk already drives [[[lindex $loads 0] getInst] getName]"
+    }
+  }
+
+  est::set_parasitics_src detailed_routing
+  if {$mode eq "func"} {
+    # setup keeps 5 ps, since the nets that repair touches come out of detailed routing a little off this estimate
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
+  repair_hold $hold_margin $hold_buffer_percent
+  mend_hold
+  legalize $before
+  set touched [destroy_touched_wires $before]
+  # overflow is left to detailed routing, whose markers decide the stage
+  global_route -end_incremental -allow_congestion
+  append_report "$mode repair: [count_edits $before], $touched nets to route"
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# before
+file delete $report $build/eco_paths.txt
+session extract ECO_DB=$build/detail_route.odb ECO_SPEF=$build/eco_before.spef
+foreach mode {func shift} {
+  foreach corner {ss ff} {
+    session check ECO_WHEN=before ECO_MODE=$mode ECO_CORNER=$corner ECO_DB=$build/detail_route.odb \
+      ECO_SPEF=$build/eco_before.spef
+  }
+}
+
+# repair
+# shift goes first, because its hold buffers sit on scan paths that func times with ample slack, and func's setup
+# repair then sees them. The func round times the shift round's new nets without wires, which only the check after
+# routing corrects
+session repair ECO_MODE=shift ECO_DB=$build/detail_route.odb ECO_SPEF=$build/eco_before.spef \
+  ECO_OUT=$build/eco_shift.odb
+session extract ECO_DB=$build/eco_shift.odb ECO_SPEF=$build/eco_shift.spef
+session repair ECO_MODE=func ECO_DB=$build/eco_shift.odb ECO_SPEF=$build/eco_shift.spef \
+  ECO_OUT=$build/eco_repair.odb
+
+read_design_db $build/eco_repair.odb
+set block [ord::get_db_block]
+
+# fill
+# the old fill goes back wherever no cell took its place, and the gaps left are filled with plain filler, which has no
+# metal, because new decap would obstruct M1 beside wires already drawn, and the router would move untouched nets around it
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+dict for {y spans} $taken {
+  set spans [lsort -integer -index 0 $spans]
+  dict set taken $y [list [lmap span $spans {lindex $span 0}] [lmap span $spans {lindex $span 1}]]
+}
+set restored 0
+set dropped 0
+set channel [open $fill_list]
+foreach line [split [string trim [read $channel]] "\n"] {
+  lassign $line name master_name x y orient status
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  set free 1
+  if {[dict exists $taken [$box yMin]]} {
+    lassign [dict get $taken [$box yMin]] starts ends
+    set index [lsearch -bisect -integer $starts [expr {[$box xMax] - 1}]]
+    if {$index >= 0 && [lindex $ends $index] > [$box xMin]} {
+      set free 0
+    }
+  }
+  if {$free} {
+    $inst setPlacementStatus $status
+    incr restored
+  } else {
+    odb::dbInst_destroy $inst
+    incr dropped
+  }
+}
+close $channel
+set plain_fill [lsearch -all -inline -glob $fill_cells FILLER*]
+filler_placement $plain_fill
+check_placement -verbose
+append_report "fill: $restored cells restored, $dropped displaced by the repair"
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_supplies
+
+# route
+# a pin that loses its access point stops the router with DRT-1231, also on nets that the repair did not touch,
+# so those nets lose their wires too and the route is run again
+set_thread_count $route_threads
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set route [list detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1]
+if {[info exists route_end_iteration]} {
+  lappend route -droute_end_iter $route_end_iteration
+}
+set reruns 0
+while {[catch {tee -variable route_log $route} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || ![llength $pins] || [incr reruns] > 3} {
+    error $message
+  }
+  foreach {line name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "DRT-1231 names $name, which the database does not hold"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set_thread_count $threads
+
+# check
+set markers 0
+if {[file exists $build/eco_drc.rpt]} {
+  set channel [open $build/eco_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  set cells 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isCore]} {
+      incr cells
+    }
+  }
+  if {$cells && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+append_report "detailed route: $markers markers, $unrouted unrouted nets, $reruns reruns after DRT-1231"
+write_db $build/eco.odb
+
+# after
+session extract ECO_DB=$build/eco.odb ECO_SPEF=$build/eco_after.spef
+foreach mode {func shift} {
+  foreach corner {ss ff} {
+    session check ECO_WHEN=after ECO_MODE=$mode ECO_CORNER=$corner ECO_DB=$build/eco.odb \
+      ECO_SPEF=$build/eco_after.spef
+  }
+}
+set channel [open $report]
+puts [read $channel]
+close $channel
+if {$markers || $unrouted} {
+  error "the ECO left $markers router markers and $unrouted unrouted nets, see $build/eco_drc.rpt"
+}
