@@ -79,7 +79,7 @@ Plan review
      - ``acq_clk`` had no entry point or tree, so the pass-through stages in the partitions had no defined insertion.
      - low
      - ``acq_clk`` enters on the east edge at mid-height and is built as a top tree to the east-edge pins of the partitions.
-     - planned: insertion and skew script on the routed trees
+     - ``scripts/check_clock_tree.tcl`` on the routed top (record Resized top with planned clock trunks and its second sign-off run): ``acq_clk`` reaches the partitions' pins within a spread of 9.7 ps at up to 307.6 ps, with 20.4 ps of skew among the top's registers and 20.6 ps flat
    * - L6
      - A configuration write during a running transfer could change the data under the handshake, and the lane could take a mixed word.
      - medium
@@ -89,12 +89,12 @@ Plan review
      - Chains ordered by clock-tree leaf cluster could not be stitched, because the chains are stitched before the tree exists.
      - low
      - Chains are stitched in placement order within the registers of one clock gate, which exist before the tree.
-     - planned: scan shift simulation, and the floorplan and scan check in CI
+     - ``scripts/scan_shift_sim.sh`` on the routed partition netlist (8 chains of 67 to 325 flip-flops, record Resized partition and its fourth sign-off run) and on the routed top with its partitions (88 chains, record Second clock tree, routing and sign-off of the top); ``make ci-lane`` in CI runs the floorplan and scan check on the placed partition
    * - L8
      - Top utilization taken over the top region without its channels and macros gave a figure that could not be compared with the 52% target.
      - low
      - Top utilization is the cells and macros of the top over the die less the partition outlines, channels included.
-     - planned: floorplan check in CI
+     - ``scripts/check_floorplan.tcl`` in CI (``make ci-lane``, placed partition) and ``scripts/check_utilization.tcl`` on the routed top: 50.95% with channels of 4.674 µm. The top's early floorplan check is not in CI, because it needs the routed partition's abstract
    * - L9
      - The occupancy recorded with a block depends on how a synchronizer resolves, so a model that expects one exact value fails at random.
      - low
@@ -124,7 +124,7 @@ Plan review
      - The only macro view is typical at 0.7 V and 25 C, so an SS path that passes with the 10% derate may still fail in silicon.
      - medium
      - Every macro path keeps 100 ps of setup slack at SS beyond the derate, and every macro pin is registered beside the macro.
-     - planned: SRAM slack script on the routed top
+     - ``scripts/check_sram_slack.tcl`` in ``make signoff``: at least 448.2 ps at SS on the routed top of the record Resized top with planned clock trunks and its second sign-off run, and it fails on a design without SRAMs and on a wrong or missing SPEF (``scripts/test_checks.sh``)
 
 Second review
 -------------
@@ -182,7 +182,7 @@ The revision of the plan at RTL freeze, which sized the outline and the clock bu
      - A strip wider than about 1.2 µm carries the top's M5 and M6 straps to the partitions' west pin edge, where they cover about 12 of the 98 M6 pins of each band, as on the east edge of the first top route (121 markers).
      - high
      - The strip is fed by its rails and M7 only, and no top M5 or M6 strap reaches a pin edge of the partitions.
-     - VRUN2
+     - The top built at 3559925 (runs/, record Resized top with planned clock trunks and its second sign-off run): no top M5 or M6 strap within the partitions' pin edges, no router marker and no LVS short at either pin edge, and sign-off's lvs check passes. The one router marker left lies in the spine
    * - V3
      - The partition timed the sample ports from its mean ``lane_clk`` arrival, so its setup miss and its SS hold check were both off by about the lane tree's insertion.
      - medium
@@ -192,4 +192,4 @@ The revision of the plan at RTL freeze, which sized the outline and the clock bu
      - 300 ps for the lane tree and 30 ps of late offsets leave 20 ps for the strip's clock buffer and its wire, which take more than that at SS with the derate.
      - low
      - The lane tree is budgeted at 270 ps from the partition pin, with 30 ps for late offsets and 50 ps for the strip. The core_clk sum is 540 ps with the derate.
-     - VRUN4
+     - ``scripts/check_clock_tree.tcl`` on the routed top of the same record: the strip's clock buffer brings ``lane_clkN`` to the partition pins at 36.3 to 36.7 ps, and flat across the hierarchy ``lane_clkN`` reaches its registers at 244.8 to 245.9 ps from the top port, within 350 ps. The flat core_clk insertion is 573.8 ps

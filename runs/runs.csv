@@ -26,3 +26,7 @@ saloum_lane_place_6,saloum_lane,detail_place,-7.7,-64.5,,,,
 saloum_lane_cts_5,saloum_lane,cts,-12.6,-125.7,3.7,,,
 saloum_lane_route_8,saloum_lane,global_route,-16.2,-285.2,4.6,0,,
 saloum_lane_signoff_4,saloum_lane,final,-31.6,-545.4,-10.2,0,0,3427.4
+saloum_top_3,saloum,detail_place,2.9,0.0,,,,
+saloum_top_3,saloum,cts,-7.6,-12.6,-11.3,,,
+saloum_top_3,saloum,global_route,-9.4,-117.3,-2.1,0,,
+saloum_top_3,saloum,final,-1.9,-3.1,-6.5,0,1,7449.2

@@ -6,33 +6,37 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off**. The partition was rebuilt from a clean build folder at commit f7d2966, routed to GDS with no router markers, and has had three full `signoff` runs; the third fails on the items listed in `signoff/pending`. The top is routed to GDS with 121 router markers and has had its first full `signoff` run, whose misses are listed in `signoff/pending` too (runs/saloum_top_2.rst).
+The design is **not signed off**. Both levels were built again on the outline, strip, power grid and clock distribution of the revision at RTL freeze. The partition (build of commit 754ec71, record saloum_lane_signoff_4) routes with no marker and fails sign-off only on slack misses of at most 31.6 ps and the scan_clk port buffer. The top (build of commit 3559925 on that partition, record saloum_top_3) routes with one marker and misses setup by 1.9 ps, hold by 6.5 ps (func) and 18.0 ps (shift), IR drop on VSS by 0.19 points and a few electrical items. Every miss stands in `signoff/pending`. The ECO stage that is meant to close the last picoseconds (commit d5a768c) and the rebuilt core_clk tree of the partition (3559925) came after these builds and have not run on them.
 
 ## Targets
 
-Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit f7d2966 (record saloum_lane_signoff_3), and the top's from its build of commits 3a7be68 to 55cb54d (record saloum_top_2).
+Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit 754ec71 (record saloum_lane_signoff_4), the top's from its build of commit 3559925 on that partition (record saloum_top_3).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.00 GHz | built at 1.00 GHz, both levels | all runs |
-| Setup at SS, routed partition | no negative slack | -51.2 ps, 31 endpoints; the ten listed are input ports (cfg_write, lane_data) | saloum_lane_signoff_3 |
-| Hold at FF, routed partition | no negative slack in func and shift | func -4.3 ps at 3 acq_in endpoints; shift -30.3 ps (-39.8 ps at SS) at three chain heads | saloum_lane_signoff_3 |
-| Setup and hold, routed top | no negative slack in func and shift | setup -20.8 ps at SS (48 endpoints), hold -7.5 ps at FF (76), shift hold -158.8 ps at SS; flat across the hierarchy setup +1.7 ps, hold -20.2 ps (func) and -14.6 ps (shift) | saloum_top_2 |
+| Outline | partition at most 6,050 um2, die at most 80,000 um2 | 131.058 x 45.630 um (5,980 um2), 199.530 x 399.060 um (79,624 um2) | saloum_lane_signoff_4, saloum_top_3 |
+| Setup at SS, partition | no negative slack | -31.6 ps, 29 endpoints (cfg_write, elastic buffer); acq_out -15.8 ps | saloum_lane_signoff_4 |
+| Hold, partition | no negative slack in func and shift | func -10.2 ps at FF (15 acq_in endpoints); shift -0.05 ps at FF (one) | saloum_lane_signoff_4 |
+| Sample ports under pin timing | 350 ps from the lane_clk pin | met: +294.9 ps setup at SS, +7.9 ps hold at FF | saloum_lane_signoff_4 |
+| Setup and hold, top | no negative slack in func and shift | setup -1.9 ps (5 endpoints), hold -6.5 ps at FF (23), shift hold -18.0 ps at SS | saloum_top_3 |
+| Flat timing across the hierarchy | no negative slack | func setup +12.5 ps; hold -14.6 ps in func (848) and shift (125) | saloum_top_3 |
 | Search time | at most 17,408 core cycles | 17,028 cycles | bench run test=workload |
-| Placed cells | about 208,000 | 264,744 (8 x 27,274 + 46,552 at the top, routed) | saloum_lane_signoff_3, saloum_top_2 |
-| Utilization | 58% partition, 52% top | 70.23% partition (routed; 62.3% placed), 55.88% top | saloum_lane_signoff_3, saloum_top_2 |
-| SLVT share | at most 25% | 6.64% partition, 0.95% top | saloum_lane_signoff_3, saloum_top_2 |
-| Hold buffers | under 8% partition, 10% top | 6.87% partition, 6.99% top | saloum_lane_signoff_3, saloum_top_2 |
-| Insertion and skew, partition | core_clk 230 ps budget (600 ps in all), lane_clk 350 ps, skew 80 ps | core_clk 312 / 39 ps, lane_clk 248 / 36 ps, acq_clk 144 / 7 ps | saloum_lane_signoff_3 |
-| Insertion and skew, top and flat | core_clk 310 ps to the partition pins, 600 ps in all, pin spread 50 ps, skew 100 ps | pins up to 439 ps, spread 67.5 ps; top registers 204 ps of skew; flat core_clk 733.5 ps, skew 233.9 ps | saloum_top_2 |
-| Scheduled offsets | within 150 ps, routed arrivals within 25 ps | partition: 5 groups, -16 to +25 ps, routed arrivals within 17.9 ps; top: 16 SRAM groups, -48 to -65 ps, routed arrivals within 24.8 ps (22 lag_bus registers at offset 0 arrive 25 to 32.5 ps early) | saloum_lane_signoff_3, saloum_top_2 |
-| Scan chains | about 500 flops, one domain each | partition: 8 chains, 67 to 325 flops, shift simulation passes on the routed netlist; top: 24 chains, 463 to 532 flops | saloum_lane_signoff_3, saloum_top_2 |
-| Global route overflow, top (R6) | none | none; spine 49.9%, macro columns 53.6% and 61.0%, channel 47.3% | saloum_top_2 |
-| Router markers | 0 | partition 0, top 121 (on the partitions' east pin edge) | saloum_lane_signoff_3, saloum_top_2 |
-| Static IR drop | 1% partition, 2% top | 0.50% partition, 3.92% top | saloum_lane_signoff_3, saloum_top_2 |
+| Placed cells | about 208,000 | 262,244 (8 x 26,934 + 46,772 at the top, routed) | saloum_lane_signoff_4, saloum_top_3 |
+| Utilization, routed | 58% partition, 52% top | 57.68% partition, 50.95% top | saloum_lane_signoff_4, saloum_top_3 |
+| SLVT share | at most 25% | 7.11% partition, 1.25% top | saloum_lane_signoff_4, saloum_top_3 |
+| Hold buffers | under 8% partition, 10% top | 5.79% partition, 5.20% top | saloum_lane_signoff_4, saloum_top_3 |
+| core_clk inside a partition | 230 ps, skew 80 ps | 269.9 ps, skew 42.3 ps | saloum_lane_signoff_4 |
+| lane_clk | 270 ps from the partition pin, 350 ps from the top port | 229.0 ps; 245.9 ps flat from the port | saloum_lane_signoff_4, saloum_top_3 |
+| core_clk at the partition pins | 310 ps, spread 50 ps | 315.1 ps, spread 10.2 ps | saloum_top_3 |
+| core_clk flat | 600 ps, skew 100 ps | 573.8 ps, skew 98.4 ps (top registers 74.3 ps) | saloum_top_3 |
+| Scheduled offsets | routed arrivals within 25 ps | partition within 20.3 ps; top within 24.5 ps but one SRAM group at 25.7 ps | saloum_lane_signoff_4, saloum_top_3 |
+| SRAM setup slack (L14) | at least 100 ps at SS | 448.2 ps | saloum_top_3 |
+| Router markers | 0 | partition 0, top 1 (M3 in the spine) | saloum_lane_signoff_4, saloum_top_3 |
+| Static IR drop | 1% partition, 2% top | 0.64% partition; top VDD within 2%, VSS 2.19% | saloum_lane_signoff_4, saloum_top_3 |
 | Elastic-buffer drift without a flag | plus and minus 3 ns (plan review) | at least 1 ns late and 2 ns early by derivation | doc/specification.rst, Elastic buffer |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_3, CI |
-| Coverage | 90% of lines and branches | passes at both levels in CI | CI |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_4, CI |
+| Coverage | 90% of lines and branches | passes at both levels | saloum_lane_signoff_4, saloum_top_3 |
 
 ## Tools
 
@@ -43,7 +47,10 @@ The project needs the installed `signoff` command, which is its sign-off. Only `
 | Command | What it does |
 |---|---|
 | `.ci/run` | The continuous-integration test: lock, design, bench, mutant and coverage checks, the size test, the reset x-check, the schedule solver test, the partition through global placement, early constraint checks of both levels |
-| `make lane-all`, `make top-all` | A level from synthesis to GDS and views (GDS, LEF, Liberty one corner a session, netlist, SPEF, SDC), databases in `build/LEVEL/`; the top builds the routed partition first |
+| `make lane-all`, `make top-all` | A level from synthesis to GDS and views, databases in `build/LEVEL/`; the top builds the routed partition first unless `SKIP_PARTITION=1` |
+| `make lane-eco`, `make top-eco` | The ECO stage on the routed database (repair in both modes, changed cells legalized, touched nets rerouted), which `finish` reads |
+| `make lane-views`, `make top-views` | The hand-off views in `build/LEVEL/views/` with `manifest.csv` (stage, sha256, commit of each file) |
+| `scripts/schedule_table.py SCHEDULE ARRIVALS_LOG --update doc/integration.rst --marker NAME` | Writes a skew-schedule table of the integration notes from the schedule and the arrival check |
 | `make lane-schedule-file`, `make top-schedule-file` | The skew schedule from the placed level, written to `constraints/LEVEL_skew_schedule.csv`, which the clock-tree stage builds |
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks |
 | `make lane-check` | Floorplan and scan targets on the placed partition |
@@ -60,10 +67,10 @@ The specification is in `doc/`: `specification.rst` (design, budgets, floorplan,
 
 ## Status
 
-The RTL is frozen at commit ec438e8, the last change to `rtl/` (specification, introduction).
+The RTL was frozen at commit ec438e8. One change followed, fe1e2f1, which feeds the partitions' core_clk and acq_clk pins after the top's test muxes (specification, introduction).
 
-Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve runs, all passing), constraints of both levels and modes, synthesis, floorplan, power grid and placement of both levels, scan, clock trees with the scheduled offsets at both levels, routing, GDS and views of the partition, three full sign-off runs of the partition, the top's routing, GDS, views and first full sign-off run, flat timing across the hierarchy, the skew schedule of both levels from placed timing, and the own check scripts.
+Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve sign-off runs and the bank-limit test, all passing), constraints of both levels and modes, the outline of both levels from the routed areas, the west port strip, the top's grid clear of the partition pin edges with a supply pin on every M7 strap, the planned clock trunks of the top, routing, GDS and views of both levels, sign-off runs of both levels on the resized builds, flat timing and the flat clock tree check, the reset crossings, the SRAM slack check, scan entry from func under reset on the partition netlist, and the ECO stage as a scripted make target.
 
-Open: the partition's misses in `signoff/pending` (input-port setup, acq_in hold at three endpoints, three chain heads in shift hold, the scan_clk port buffer, utilization and core_clk insertion), the plus and minus 3 ns drift of the plan review, which is beyond an eight-entry buffer (`drift_review`, a listed miss), the top's core_clk tree (204 ps of skew among its own registers and 703.8 ps of insertion on the routed top), the top's misses in `signoff/pending` (the router's markers, DRC and LVS shorts on the partitions' east pin edge, setup and hold in both modes, reset crossings, clock slew and port-register skew, the partitions' clock pins in shift, IR drop, utilization), a routing ECO stage (a draft closed the partition's misses on its estimate but was not run to the end), and two flow faults that the draft found: gated registers go untimed in shift in every flow stage, and hold repair stops after one pass (runs/saloum_lane_signoff_3.rst). The top's own logic is about twice its estimate. Three top mutants in the main draw and four in the control draw survive; runs/bench_mutants.rst names them and why no run sees them.
+Open, each in `signoff/pending` with its figure: slack of both levels (the ECO stage has not run on these builds), the partition's scan_clk port buffer and core_clk insertion (both fixed in the flow after this build and not yet rebuilt), the top's last router marker, the top's VSS drop, the test muxes' select slew and the 64 partition scan_in ports, the core_clk partition pins at 315.1 ps, one SRAM group's arrival, flat hold, and the plus and minus 3 ns drift of the plan review (`drift_review`, a listed miss). The hold repair loop judges slack before legalization and so stops after one pass; this flow fault is open. The partition's timing view carries func arcs only, because a view with the shift arcs left the top's partition inputs unconstrained in func; shift across the hierarchy is timed flat. No `make signoff` has yet run from a clean build folder at one commit, and release 1.0 waits for it.
 
-Build notes: stage hashes were written again by hand where a committed change could not alter a stage's result (a setting read only by a later stage, the partition abstract's 12 nm obstruction change under the top's floorplan); runs/saloum_top_2.rst lists them.
+Build notes: the top was built with `SKIP_PARTITION=1` on the partition build of 754ec71, since 3559925 changes the partition's clock tree stage (runs/saloum_top_3.rst). No stage hash was written by hand.
