@@ -89,7 +89,7 @@ Plan review
      - Chains ordered by clock-tree leaf cluster could not be stitched, because the chains are stitched before the tree exists.
      - low
      - Chains are stitched in placement order within the registers of one clock gate, which exist before the tree.
-     - ``scripts/scan_shift_sim.sh`` on the routed partition netlist (8 chains of 67 to 325 flip-flops, record Resized partition and its fourth sign-off run) and on the routed top with its partitions (88 chains, record Second clock tree, routing and sign-off of the top); ``make ci-lane`` in CI runs the floorplan and scan check on the placed partition
+     - ``scripts/scan_shift_sim.sh`` on the routed partition netlist (8 chains of 67 to 325 flip-flops, record Resized partition and its fourth sign-off run) and on the routed top with its partitions (88 chains, record Resized top with planned clock trunks and its second sign-off run); ``make ci-lane`` in CI runs the floorplan and scan check on the placed partition
    * - L8
      - Top utilization taken over the top region without its channels and macros gave a figure that could not be compared with the 52% target.
      - low

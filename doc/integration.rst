@@ -550,19 +550,19 @@ The block has 88 chains. Each stays within one clock domain and one level and is
      - top
      - ``core_clk``
      - 463, and 464 on bits 75 and 86
-     - saloum_top_2
+     - saloum_top_3
    * - 87
      - top
      - ``acq_clk``
      - 532
-     - saloum_top_2
+     - saloum_top_3
 
 A partition holds 2,330 scan flip-flops and the top 11,183, a count that the rebuilt top keeps. The longest chain sets the load at 532 shift cycles, 5.32 µs at the 100 MHz of ``scan_clk``. The lengths of a build are in ``build/LEVEL/scan_chains.csv``, which the scan shift simulation reads.
 
 Measured figures
 ----------------
 
-The top figures come from the first routed top (run saloum_top_2), which was built before the revision at RTL freeze, on a 184.896 × 369.360 µm outline without the west strip, the clock trunks or a pin on every M7 strap. They will be replaced by the figures of the rebuilt top. The partition figures come from its rebuild for that revision (run saloum_lane_signoff_4), except where another run is named. Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
+The top figures come from the rebuilt top (run saloum_top_3) on the outline, strip, grid and clock trunks of the revision at RTL freeze, except where run saloum_top_2 (the first routed top) is named. The partition figures come from its rebuild for that revision (run saloum_lane_signoff_4). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -583,29 +583,32 @@ The top figures come from the first routed top (run saloum_top_2), which was bui
      - 99.3 ps on ``core_clk`` (limit 50), 49.6 ps on ``acq_clk`` (limit 40)
      - saloum_top_2
    * - top, ``core_clk`` insertion and skew at the top's registers
-     - 703.8 ps, 204.1 ps
-     - saloum_top_2
-   * - top, ``core_clk`` at the partition pins
-     - up to 439.1 ps, spread 67.5 ps
-     - saloum_top_2
+     - 549.7 ps, 74.3 ps
+     - saloum_top_3
+   * - top, ``core_clk`` and ``acq_clk`` at the partition pins
+     - up to 315.1 ps with a spread of 10.2 ps, up to 307.6 ps with a spread of 9.7 ps
+     - saloum_top_3
+   * - top, ``lane_clkN`` at the partition pins, through the strip's clock buffer
+     - 36.3 to 36.7 ps
+     - saloum_top_3
    * - flat, insertion and skew to the registers of both levels
-     - ``core_clk`` 733.5 ps and 233.9 ps, ``acq_clk`` skew 131.0 ps, lane clocks 219.7 ps and 35.8 ps
-     - saloum_top_2
+     - ``core_clk`` 573.8 ps and 98.4 ps, ``acq_clk`` skew 20.6 ps, lane clocks up to 245.9 ps from the top port and 28.0 ps
+     - saloum_top_3
    * - partition, insertion (maximum and mean) and skew from its pins
      - ``lane_clk`` 229.0, 199.7 and 28.0 ps, ``core_clk`` 269.9, 253.4 and 42.3 ps (budget 230 ps), ``acq_clk`` 104.1, 102.7 and 4.1 ps
      - saloum_lane_signoff_4
    * - top, setup at SS and hold at FF in ``func``
-     - −20.8 ps (48 endpoints, worst from ``s_axis_tvalid``), −7.5 ps (76 endpoints, worst at a block-buffer data input, an estimate)
-     - saloum_top_2
+     - −1.9 ps (5 endpoints, worst into a covariance bank's write data, an estimate), −6.5 ps (23 endpoints, peak finder into the result packer)
+     - saloum_top_3
    * - top, hold in ``shift`` at SS / TT / FF
-     - −158.8 / −115.7 / −94.2 ps
-     - saloum_top_2
+     - −18.0 / −13.0 / −13.5 ps, chain heads from ``scan_in``
+     - saloum_top_3
    * - flat timing across the hierarchy
-     - ``func`` setup +1.7 ps at SS and hold −20.2 ps at FF, ``shift`` hold −14.6 ps
-     - saloum_top_2
+     - ``func`` setup +12.5 ps at SS and hold −14.6 ps at FF (848 endpoints), ``shift`` hold −14.6 ps (125)
+     - saloum_top_3
    * - top, worst SRAM path setup slack at SS beyond the derate (at least 100 ps)
-     - 436.7 ps, estimate
-     - saloum_top_2
+     - 448.2 ps, estimate
+     - saloum_top_3
    * - partition, setup at SS and hold at FF in ``func``
      - −31.6 ps (29 endpoints, worst from ``cfg_write``), −10.2 ps (15 endpoints, worst from ``acq_in``)
      - saloum_lane_signoff_4
@@ -619,29 +622,29 @@ The top figures come from the first routed top (run saloum_top_2), which was bui
      - 12.16 mW (clock tree 3.39 mW, leakage 0.04 mW)
      - saloum_lane_signoff_4
    * - top, static IR drop (limit 2%)
-     - 3.92% on ``VDD`` (27.5 mV), 1.31% on ``VSS``, fed at 17 pin shapes per net, estimate
-     - saloum_top_2
+     - within 2% on ``VDD``, 2.19% on ``VSS`` (15.4 mV at a clock trunk repeater beside the partitions' east edge), fed at 20 M7 pin shapes per net, estimate
+     - saloum_top_3
    * - partition, static IR drop (limit 1%)
      - 0.64% on ``VDD`` (4.5 mV), 0.34% on ``VSS``, fed at 9 pin shapes per net
      - saloum_lane_signoff_4
    * - cells and area
-     - partition 26,934 cells (3,427 µm²) in 5,980 µm², top 46,552 cells (7,431 µm²)
-     - saloum_lane_signoff_4, saloum_top_2
+     - partition 26,934 cells (3,427 µm²) in 5,980 µm², top 46,772 cells (7,449 µm²) in a die of 79,624 µm²
+     - saloum_lane_signoff_4, saloum_top_3
    * - utilization (limits 58% and 52%)
-     - partition 57.68%, top 55.88%
-     - saloum_lane_signoff_4, saloum_top_2
+     - partition 57.68%, top 50.95%
+     - saloum_lane_signoff_4, saloum_top_3
    * - hold buffers (limits 8% and 10% of cell area)
-     - partition 5.79% (2,723), top 6.99% (7,121)
-     - saloum_lane_signoff_4, saloum_top_2
+     - partition 5.79% (2,723), top 5.20% (5,310)
+     - saloum_lane_signoff_4, saloum_top_3
    * - SLVT share (limit 25%)
-     - partition 7.11%, top 0.95%
-     - saloum_lane_signoff_4, saloum_top_2
+     - partition 7.11%, top 1.25%
+     - saloum_lane_signoff_4, saloum_top_3
    * - router markers
-     - partition 0, top 121 on the partitions' east pin edge
-     - saloum_lane_signoff_4, saloum_top_2
+     - partition 0, top 1 (M3 spacing in the spine)
+     - saloum_lane_signoff_4, saloum_top_3
    * - scan shift simulation
      - passes on 88 chains of up to 532 flip-flops
-     - saloum_top_2
+     - saloum_top_3
 
 What was run
 ------------

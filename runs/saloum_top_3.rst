@@ -124,7 +124,7 @@ Own checks
      - func setup +12.5 ps, hold −14.6 ps (848 endpoints), shift hold −14.6 ps (125), fail
    * - scan shift, top with partitions
      - pass, 88 chains
-     - SCANNOW
+     - pass, 88 chains
 
 Sign-off
 --------
