@@ -129,7 +129,7 @@ Own checks
 Sign-off
 --------
 
-``signoff run signoff/saloum.toml -j 6`` SIGNOFFLINE
+``signoff run signoff/saloum.toml -j 6`` had run for 96 minutes when this record was written, and its drc, mutants, levels, goals and record checks had not ended, so no verdict is recorded here. The checks below had ended. The drc row of ``signoff/pending`` still carries the first top's figure, and the record check will fail until the top's figures are recorded with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +164,16 @@ Sign-off
    * - crossings
      - unlisted resets
      - pass, 12 items
+   * - IR drop
+     - 3.92% on VDD
+     - VDD within 2%, VSS 2.19% at a core_clk trunk repeater in the gap east of the partitions
+   * - clock slew at TT
+     - 68.5 ps
+     - 81.2 ps on 21 of 11,183 pins (local trees below the band taps); port-register skew passes
+   * - unclocked pins in shift
+     - 24 partition clock pins
+     - the 8 lane_clk pins
 
 Equivalence, bench, coverage, crossings, power and RTL pass, and the partition abstract now matches the top's LEF (the macros check passes). The pending rows for parasitics, macros and LVS matched nothing and fail as rows to remove.
 
-Not run on this build: the ECO stage (commit d5a768c, after it), which is the planned cure for the few picoseconds of setup and hold left.
+Not run on this build: the ECO stage (commit d5a768c, after it), which is the planned cure for the few picoseconds of setup and hold left. An ECO run on a copy of the partition of 754ec71 was started late in the session with ``make eco``. Its own checks before repair equal sign-off's figures (setup −31.6 ps, hold −10.2 ps at FF, shift hold −0.1 ps), and its repair added 72 cells, but its detailed route had not ended when this record was written, so it has no result.
