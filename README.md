@@ -6,7 +6,7 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off**. Both levels were built again on the outline, strip, power grid and clock distribution of the revision at RTL freeze. The partition (build of commit 754ec71, record saloum_lane_signoff_4) routes with no marker and fails sign-off only on slack misses of at most 31.6 ps and the scan_clk port buffer. The top (build of commit 3559925 on that partition, record saloum_top_3) routes with one marker and misses setup by 1.9 ps, hold by 6.5 ps (func) and 18.0 ps (shift), IR drop on VSS by 0.19 points and a few electrical items. Every miss stands in `signoff/pending`. The ECO stage that is meant to close the last picoseconds (commit d5a768c) and the rebuilt core_clk tree of the partition (3559925) came after these builds and have not run on them.
+The design is **not signed off**. Both levels were built again on the outline, strip, power grid and clock distribution of the revision at RTL freeze. The partition (build of commit 754ec71, record saloum_lane_signoff_4) routes with no marker and fails sign-off only on slack misses of at most 31.6 ps and the scan_clk port buffer. The top (build of commit 3559925 on that partition, record saloum_top_3) routes with one marker and misses setup by 1.9 ps, hold by 6.5 ps (func) and 18.0 ps (shift), IR drop on VSS by 0.19 points and a few electrical items. Every miss stands in `signoff/pending`. The top's sign-off run of this build had not ended its drc, mutants, levels and record checks when these files were written, so the top has no recorded verdict and its drc row still carries the first top's figure. The ECO stage that is meant to close the last picoseconds (commit d5a768c) and the rebuilt core_clk tree of the partition (3559925) came after these builds and have not run on them.
 
 ## Targets
 
