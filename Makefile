@@ -89,14 +89,14 @@ shift_hold: cts
 global_route: shift_hold
 	$(call stage,global_route.odb,$(BUILD)/shift_hold.odb flow/global_route.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_route.tcl)
 
-# detailed routing alone runs on 8 threads
+# detailed routing runs on the level's route_threads (flow/LEVEL.tcl)
 detail_route: global_route
 	$(call stage,detail_route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl $(SETTINGS),openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl)
 
 # repair of both modes on the extracted routed database, in which only the changed cells are legalized and only the
 # touched nets are routed again. The stage fails on any router marker.
 eco: detail_route
-	$(call stage,eco.odb,$(BUILD)/detail_route.odb flow/eco.tcl $(SETTINGS) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PARTITION_LIBS),THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco.odb,$(BUILD)/detail_route.odb flow/eco.tcl $(SETTINGS) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PARTITION_LIBS),THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,final.odb,$(BUILD)/eco.odb flow/finish.tcl $(SETTINGS) $(SDC) $(PARTITION_LIBS),$(OPENROAD) flow/finish.tcl)

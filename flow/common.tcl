@@ -128,15 +128,20 @@ proc check_supplies {} {
 
 # hold repair
 # one call of repair_timing -hold stops after a single pass and leaves endpoints that a second pass mends,
-# so it is called again until a pass gains less than a picosecond of worst or total slack
-proc repair_hold {margin percent} {
+# so it is called again until a pass gains less than a picosecond of worst or total slack. Each pass is legalized
+# before its slack is read: judged on the unlegalized cells, a pass looked clean and legalization then took up to
+# 17 ps back, so the loop stopped after one pass. The moved cells' nets are estimated again when the slack is read.
+# The ECO passes its own legalization, which moves only new and resized cells.
+proc repair_hold {margin percent {legalization detailed_placement}} {
   set worst [sta::worst_slack -min]
   set total [sta::total_negative_slack -min]
+  puts [format "hold before repair: worst %.1f ps, total %.1f ps" $worst $total]
   for {set pass 1} {$pass <= 6 && $worst < 0} {incr pass} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    uplevel #0 $legalization
     set next_worst [sta::worst_slack -min]
     set next_total [sta::total_negative_slack -min]
-    puts [format "hold pass %d: worst %.1f ps, total %.1f ps" $pass $next_worst $next_total]
+    puts [format "hold pass %d, legalized: worst %.1f ps, total %.1f ps" $pass $next_worst $next_total]
     if {$next_worst - $worst < 1.0 && $next_total - $total < 1.0} break
     set worst $next_worst
     set total $next_total

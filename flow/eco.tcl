@@ -2,9 +2,8 @@ source flow/common.tcl
 source flow/$::env(LEVEL).tcl
 
 # threads
-# make gives the counts, so that the stage can share the machine with other runs
+# make gives the count of the repair sessions, and the routing session takes the level's route_threads
 set threads $::env(THREADS)
-set route_threads $::env(ROUTE_THREADS)
 set_thread_count $threads
 
 set script [info script]
@@ -273,7 +272,7 @@ if {$role eq "repair"} {
     # setup keeps 5 ps, since the nets that repair touches come out of detailed routing a little off this estimate
     repair_timing -setup -setup_margin 5 -repair_tns 100
   }
-  repair_hold $hold_margin $hold_buffer_percent
+  repair_hold $hold_margin $hold_buffer_percent [list legalize $before]
   mend_hold
   legalize $before
   set touched [destroy_touched_wires $before]

@@ -47,7 +47,8 @@ set hold_buffer_percent 20
 # routing
 # the port buffers along the east edge overflowed M2 and M4 by one track in 17 gcells at 0.25
 set layer_adjustment 0.20
-set route_threads 8
+# detailed routing of the partition runs alone on the machine's 15 cores, with three left for the rest
+set route_threads 12
 # a gap takes fill of its neighbours' implant, so every flavour is offered
 set fill_cells {}
 foreach flavour $flavours {
