@@ -18,6 +18,8 @@ PARTITION_VIEWS := $(if $(filter saloum,$(LEVEL)),$(addprefix build/saloum_lane/
 PARTITION_LEF := $(filter %.lef,$(PARTITION_VIEWS))
 PARTITION_LIBS := $(filter %.lib,$(PARTITION_VIEWS))
 PARTITION_GDS := $(if $(filter saloum,$(LEVEL)),build/saloum_lane/final.gds)
+# the mean clock insertion of the routed partition's registers, to which the top's clock stage balances its own
+PARTITION_LAG := $(if $(filter saloum,$(LEVEL)),build/saloum_lane/clock_lag.tcl)
 MACRO_LEFS := $(if $(filter saloum,$(LEVEL)),$(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef build/saloum_lane/saloum_lane.lef)
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
 CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -81,7 +83,7 @@ scan: detail_place
 	$(call stage,scan.odb,$(BUILD)/detail_place.odb flow/scan.tcl $(SETTINGS),$(OPENROAD) flow/scan.tcl)
 
 cts: scan
-	$(call stage,cts.odb,$(BUILD)/scan.odb flow/cts.tcl flow/offsets.tcl $(if $(filter saloum,$(LEVEL)),flow/top_clock.tcl) constraints/$(LEVEL)_skew_schedule.csv $(SETTINGS) $(SDC),$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts.odb,$(BUILD)/scan.odb flow/cts.tcl flow/offsets.tcl $(if $(filter saloum,$(LEVEL)),flow/top_clock.tcl flow/top_ports.tcl) constraints/$(LEVEL)_skew_schedule.csv $(SETTINGS) $(SDC) $(PARTITION_LAG),$(OPENROAD) flow/cts.tcl)
 
 shift_hold: cts
 	$(call stage,shift_hold.odb,$(BUILD)/cts.odb flow/shift_hold.tcl $(SETTINGS) constraints/$(LEVEL)_shift.sdc,$(OPENROAD) flow/shift_hold.tcl)
@@ -110,6 +112,7 @@ views: finish gds
 	$(call stage,$(LEVEL)_ff.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=ff $(OPENROAD) flow/views.tcl)
 	$(call stage,$(LEVEL)_tt.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=tt $(OPENROAD) flow/views.tcl)
 	python3 scripts/write_views.py $(BUILD) $(LEVEL)
+	$(if $(filter saloum_lane,$(LEVEL)),$(call stage,clock_lag.tcl,$(BUILD)/final.odb $(BUILD)/final.spef scripts/check_clock_tree.tcl scripts/write_clock_lag.sh $(SDC) constraints/saloum_lane_skew_schedule.csv,scripts/write_clock_lag.sh $(BUILD)))
 
 # skew schedule from placed timing: group paths at SS (setup) and FF (hold), then the difference-constraint solution
 # the result is copied by hand to constraints/$(LEVEL)_skew_schedule.csv, which the clock tree stage builds

@@ -422,6 +422,11 @@ foreach mode {func shift} {
 set channel [open $report]
 puts [read $channel]
 close $channel
-if {$markers || $unrouted} {
+# an unrouted net always stops the stage; markers stop it unless the level gives its router an iteration limit, as
+# detailed routing does, in which case sign-off's DRC and routing checks read them
+if {$unrouted || ($markers && ![info exists route_end_iteration])} {
   error "the ECO left $markers router markers and $unrouted unrouted nets, see $build/eco_drc.rpt"
+}
+if {$markers} {
+  puts "the ECO left $markers router markers within the level's iteration limit, see $build/eco_drc.rpt"
 }

@@ -65,15 +65,20 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # planned trunks of the top
 set clock_trunks {core_clk acq_clk}
 set trunk_cell BUFx16f_ASAP7_75t_L
-set trunk_tap_cell BUFx12f_ASAP7_75t_L
+# a tap drives its band's local tree over the band's width: as a BUFx12f it had 77 ps of slew on the estimate
+set trunk_tap_cell BUFx16f_ASAP7_75t_L
 set trunk_entry_inset 2.0
 set trunk_entry_step 2.0
 set trunk_repeater_spacing 80.0
-set trunk_spine_offset 2.0
-set trunk_spine_step 2.0
-# the top's registers are balanced to the partition's registers, which lie this far behind its clock pins
-# (mean insertion of the routed partition at SS with the late derate, record saloum_lane_signoff_4)
-set register_clock_lag {core_clk 253.4 acq_clk 102.7}
+# the trunks stand east of the first whole M5 strap pair past the partitions: the strap gap cut the VSS strap of the pair
+# at 3.0 um, so that the rails from the partition edge to 8.4 um east of it are fed from the east alone, and the four
+# trunk buffers that stood there at 2.0 um steps dropped VSS by 2.19% (record saloum_top_3); half a strap pitch apart,
+# the four trunks share two strap pairs
+set trunk_spine_offset 8.4
+set trunk_spine_step 2.7
+# the top's registers are balanced to the partition's registers, which lie behind its clock pins by the mean insertion
+# of the routed partition at SS with the late derate; the partition's build writes it (scripts/write_clock_lag.sh)
+set register_clock_lag_file $partition_build/clock_lag.tcl
 set trunk_delay_cell BUFx4_ASAP7_75t_R
 set trunk_delay_tolerance 10.0
 set trunk_max_delay_buffers 24
@@ -89,9 +94,11 @@ set hold_buffer_percent 20
 # routing
 set layer_adjustment 0.25
 set route_threads 14
-# the router's search stalled at 99 markers from its eighth iteration on, 76 of them M6 shorts, and each later
-# iteration took three minutes; it stops after its fifth, and sign-off's DRC reads what is left
-set route_end_iteration 5
+# the first top's router stalled at 99 markers from its eighth iteration on (76 of them M6 shorts at the partition edge,
+# since cleared from the straps); the resized top had 27 markers after its fourth iteration and one from its fifth on,
+# each later iteration taking seconds, so the router gets 20 iterations. A level with an iteration limit goes on with
+# the markers that are left, and sign-off's DRC and routing checks read them
+set route_end_iteration 20
 # a gap takes fill of its neighbours' implant, so every flavour is offered
 set fill_cells {}
 foreach flavour $flavours {

@@ -1,6 +1,8 @@
 # planned trunks of the top's clocks
 # sourced by flow/cts.tcl with the SRAM clock pins off the tree (memory_clocks)
 
+source flow/top_ports.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cells [dict create]
@@ -59,7 +61,7 @@ proc nearest_band {y} {
 }
 
 # one buffer at the middle of its bands, splitting them in halves down to one tap a band, with repeaters on the
-# branches longer than trunk_repeater_spacing
+# branches longer than trunk_repeater_spacing. Without trunk_taps the last node drives the band's load itself.
 proc trunk_node {prefix input_net bands x from_y} {
   global band_y trunk_cell trunk_tap_cell trunk_repeater_spacing dbu
   set first [lindex $bands 0]
@@ -75,6 +77,9 @@ proc trunk_node {prefix input_net bands x from_y} {
     set input_net [trunk_buffer ${prefix}_bands${first}to${last}_repeater$index $trunk_cell $input_net $x $step_y]
   }
   if {[llength $bands] == 1} {
+    if {!$::trunk_taps} {
+      return [list [list $first $input_net]]
+    }
     return [list [list $first [trunk_buffer ${prefix}_tap$first $trunk_tap_cell $input_net $x $y]]]
   }
   set output [trunk_buffer ${prefix}_bands${first}to$last $trunk_cell $input_net $x $y]
@@ -191,6 +196,9 @@ foreach clock $clock_trunks {
   }
 
   # partition trunk, nearest the partition edge
+  # each band has one load, the partition's clock pin, so the last node of a pair of bands drives both pins itself:
+  # a tap buffer a band only added a stage, and the pins stood at 315.1 ps against 310 (record saloum_top_3)
+  set ::trunk_taps 0
   set spine_x [expr {$partition_east + ($trunk_spine_offset + $trunk_index * $trunk_spine_step) * $dbu}]
   incr trunk_index
   foreach pair [build_trunk ${clock}_partition_trunk $root_net [expr {$entry_x - 2 * $trunk_entry_step * $dbu}] $port_y $spine_x] {
@@ -203,6 +211,7 @@ foreach clock $clock_trunks {
   }
 
   # register trunk, beside it from the same mux
+  set ::trunk_taps 1
   set spine_x [expr {$partition_east + ($trunk_spine_offset + $trunk_index * $trunk_spine_step) * $dbu}]
   incr trunk_index
   set taps [build_trunk ${clock}_register_trunk $root_net [expr {$entry_x - 2 * $trunk_entry_step * $dbu}] $port_y $spine_x]
@@ -436,6 +445,8 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
 # balance
 # the top's registers are clocked register_clock_lag after the partition pins, where the partitions' own trees
 # reach their registers; delay buffers at the head of the register trunk or of the partition trunk make up the difference
+source $register_clock_lag_file
+puts "register_clock_lag from $register_clock_lag_file: $register_clock_lag"
 foreach clock $clock_trunks {
   set pins [lmap inst $partitions {format "%s/%s" [$inst getName] $clock}]
   set registers {}
