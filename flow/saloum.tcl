@@ -84,6 +84,11 @@ set trunk_delay_tolerance 10.0
 set trunk_max_delay_buffers 24
 set clock_gate_bands 2
 set clock_net_fanout 8
+# the clock slew limit is 60 ps at TT; the placement estimate at SS read 54 ps where the routed TT slew was 81 ps on the
+# last top's worst leaf, so leaf registers are held to 40 ps at SS on the estimate, and a repeater serves the registers
+# within 20 um of the slowest
+set clock_leaf_slew 40.0
+set clock_leaf_reach 20.0
 set branch_delay_cell BUFx2_ASAP7_75t_R
 set branch_delay_estimate 30.0
 set branch_passes 3

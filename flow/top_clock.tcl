@@ -371,6 +371,73 @@ foreach net $wide_nets {
 }
 puts "wide tree nets split: [llength $wide_nets]"
 
+# slow leaf nets
+# the tree builder left a few leaf nets with registers far from their driver (the error packers' eb_level registers
+# sit by the partitions, up to 100 um from their leaf buffer, and had 81 ps of clock slew at TT after routing against
+# the limit of 60, record saloum_top_3, where the placement estimate read 54 to 85 ps at SS). The slowest register of
+# each such leaf, with the leaf's other registers within clock_leaf_reach of it, takes a repeater of the leaf's cell at
+# their centroid. It is done once: the slews read again in the same session after the insertions kept their old
+# values, and a second pass on them chained repeaters and delayed the branch that every other branch is padded to.
+# On a trial tree a fresh session read 14.5 ps at the worst register of the first top's leaves (84.8 ps before).
+proc repeat_slow_group {sink index} {
+  global clock_leaf_reach
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $sink] getAvgXY] -> sx sy
+  set driver ""
+  set group {}
+  set cx 0
+  set cy 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $sink]] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[$db_pin getIoType] eq "OUTPUT"} {
+      set driver $db_pin
+      continue
+    }
+    lassign [$db_pin getAvgXY] -> x y
+    if {abs($x - $sx) + abs($y - $sy) <= $clock_leaf_reach * $dbu} {
+      lappend group $pin
+      incr cx $x
+      incr cy $y
+    }
+  }
+  set x [expr {double($cx) / [llength $group] / $dbu}]
+  set y [expr {double($cy) / [llength $group] / $dbu}]
+  insert_buffer -load_pins $group -buffer_cell [[[$driver getInst] getMaster] getName] -location [list $x $y] \
+    -buffer_name clock_leaf_repeater$index -net_name clock_leaf_repeater$index
+  foreach db_net [[ord::get_db_block] getNets] {
+    if {[string match clock_leaf_repeater$index* [$db_net getName]]} {
+      $db_net setSigType CLOCK
+    }
+  }
+  return [llength $group]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slowest [dict create]
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $clock_leaf_slew} continue
+  set worst [expr {max($worst, $slew)}]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $trunk_cells [[$driver getInst] getName]]} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {![dict exists $slowest [$net getName]] || $slew > [lindex [dict get $slowest [$net getName]] 0]} {
+    dict set slowest [$net getName] [list $slew $pin]
+  }
+}
+set leaf_repeaters 0
+set repeated_pins 0
+dict for {name entry} $slowest {
+  incr repeated_pins [repeat_slow_group [lindex $entry 1] $leaf_repeaters]
+  incr leaf_repeaters
+}
+puts [format "slow leaves: %d nets over %.1f ps (worst %.1f ps) took a repeater for %d registers" \
+  $leaf_repeaters $clock_leaf_slew $worst $repeated_pins]
+
 # SRAM clock pins join the register tap of their band, where flow/offsets.tcl starts their chains
 foreach entry $memory_clocks {
   lassign $entry pin root
