@@ -283,6 +283,123 @@ if {$role eq "repair"} {
   exit
 }
 
+# routing, one round a session
+# the old fill goes back, and the round's changed nets are routed in detail; the markers and unrouted nets are written
+# beside the database for the main session
+if {$role eq "route"} {
+  read_design_db $::env(ECO_DB)
+  set block [ord::get_db_block]
+
+  # fill
+  # the old fill goes back wherever no cell took its place, and the gaps left are filled with plain filler, which has no
+  # metal, because new decap would obstruct M1 beside wires already drawn, and the router would move untouched nets around it
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  dict for {y spans} $taken {
+    set spans [lsort -integer -index 0 $spans]
+    dict set taken $y [list [lmap span $spans {lindex $span 0}] [lmap span $spans {lindex $span 1}]]
+  }
+  set restored 0
+  set dropped 0
+  set channel [open $fill_list]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line name master_name x y orient status
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    set free 1
+    if {[dict exists $taken [$box yMin]]} {
+      lassign [dict get $taken [$box yMin]] starts ends
+      set index [lsearch -bisect -integer $starts [expr {[$box xMax] - 1}]]
+      if {$index >= 0 && [lindex $ends $index] > [$box xMin]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      $inst setPlacementStatus $status
+      incr restored
+    } else {
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  close $channel
+  set plain_fill [lsearch -all -inline -glob $fill_cells FILLER*]
+  filler_placement $plain_fill
+  check_placement -verbose
+  append_report "fill: $restored cells restored, $dropped displaced by the repair"
+
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  check_supplies
+
+  # route
+  # a pin that loses its access point stops the router with DRT-1231, also on nets that the repair did not touch,
+  # so those nets lose their wires too and the route is run again
+  set_thread_count $route_threads
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  set route [list detailed_route -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
+  if {[info exists route_end_iteration]} {
+    lappend route -droute_end_iter $route_end_iteration
+  }
+  set reruns 0
+  while {[catch {tee -variable route_log $route} message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || ![llength $pins] || [incr reruns] > 3} {
+      error $message
+    }
+    foreach {line name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        error "DRT-1231 names $name, which the database does not hold"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  set_thread_count $threads
+
+  # check
+  set markers 0
+  if {[file exists $::env(ECO_DRC)]} {
+    set channel [open $::env(ECO_DRC)]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set cells 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isCore]} {
+        incr cells
+      }
+    }
+    if {$cells && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  append_report "$::env(ECO_LABEL) detailed route: $markers markers, $unrouted unrouted nets, $reruns reruns after DRT-1231"
+  set channel [open $::env(ECO_OUT).status w]
+  puts $channel "$markers $unrouted"
+  close $channel
+  write_db $::env(ECO_OUT)
+  exit
+}
+
 # before
 file delete $report $build/eco_paths.txt
 session extract ECO_DB=$build/detail_route.odb ECO_SPEF=$build/eco_before.spef
@@ -295,121 +412,21 @@ foreach mode {func shift} {
 
 # repair
 # shift goes first, because its hold buffers sit on scan paths that func times with ample slack, and func's setup
-# repair then sees them. The func round times the shift round's new nets without wires, which only the check after
-# routing corrects
+# repair then sees them. Each round is routed in detail before the next is timed: the func round, timed on the shift
+# round's unrouted nets, stopped with RSZ-0074 when repair built a tree from their partial global routes
 session repair ECO_MODE=shift ECO_DB=$build/detail_route.odb ECO_SPEF=$build/eco_before.spef \
   ECO_OUT=$build/eco_shift.odb
-session extract ECO_DB=$build/eco_shift.odb ECO_SPEF=$build/eco_shift.spef
-session repair ECO_MODE=func ECO_DB=$build/eco_shift.odb ECO_SPEF=$build/eco_shift.spef \
+session route ECO_LABEL=shift ECO_DB=$build/eco_shift.odb ECO_OUT=$build/eco_shift_routed.odb \
+  ECO_DRC=$build/eco_shift_drc.rpt
+session extract ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef
+session repair ECO_MODE=func ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef \
   ECO_OUT=$build/eco_repair.odb
-
-read_design_db $build/eco_repair.odb
-set block [ord::get_db_block]
-
-# fill
-# the old fill goes back wherever no cell took its place, and the gaps left are filled with plain filler, which has no
-# metal, because new decap would obstruct M1 beside wires already drawn, and the router would move untouched nets around it
-set taken {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-dict for {y spans} $taken {
-  set spans [lsort -integer -index 0 $spans]
-  dict set taken $y [list [lmap span $spans {lindex $span 0}] [lmap span $spans {lindex $span 1}]]
-}
-set restored 0
-set dropped 0
-set channel [open $fill_list]
-foreach line [split [string trim [read $channel]] "\n"] {
-  lassign $line name master_name x y orient status
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  set box [$inst getBBox]
-  set free 1
-  if {[dict exists $taken [$box yMin]]} {
-    lassign [dict get $taken [$box yMin]] starts ends
-    set index [lsearch -bisect -integer $starts [expr {[$box xMax] - 1}]]
-    if {$index >= 0 && [lindex $ends $index] > [$box xMin]} {
-      set free 0
-    }
-  }
-  if {$free} {
-    $inst setPlacementStatus $status
-    incr restored
-  } else {
-    odb::dbInst_destroy $inst
-    incr dropped
-  }
-}
+file delete $build/eco_drc.rpt
+session route ECO_LABEL=func ECO_DB=$build/eco_repair.odb ECO_OUT=$build/eco.odb ECO_DRC=$build/eco_drc.rpt
+set channel [open $build/eco.odb.status]
+lassign [string trim [read $channel]] markers unrouted
 close $channel
-set plain_fill [lsearch -all -inline -glob $fill_cells FILLER*]
-filler_placement $plain_fill
-check_placement -verbose
-append_report "fill: $restored cells restored, $dropped displaced by the repair"
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_supplies
-
-# route
-# a pin that loses its access point stops the router with DRT-1231, also on nets that the repair did not touch,
-# so those nets lose their wires too and the route is run again
-set_thread_count $route_threads
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set route [list detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1]
-if {[info exists route_end_iteration]} {
-  lappend route -droute_end_iter $route_end_iteration
-}
-set reruns 0
-while {[catch {tee -variable route_log $route} message]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$message ne "DRT-1231" || ![llength $pins] || [incr reruns] > 3} {
-    error $message
-  }
-  foreach {line name} $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      error "DRT-1231 names $name, which the database does not hold"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set_thread_count $threads
-
-# check
-set markers 0
-if {[file exists $build/eco_drc.rpt]} {
-  set channel [open $build/eco_drc.rpt]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
-  }
-  close $channel
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  set cells 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isCore]} {
-      incr cells
-    }
-  }
-  if {$cells && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-append_report "detailed route: $markers markers, $unrouted unrouted nets, $reruns reruns after DRT-1231"
-write_db $build/eco.odb
 
 # after
 session extract ECO_DB=$build/eco.odb ECO_SPEF=$build/eco_after.spef
