@@ -9,7 +9,7 @@ set_thread_count $threads
 set script [info script]
 set report $build/eco_report.txt
 set fill_list $build/eco_fill.txt
-set role [expr {[info exists ::env(ECO_ROLE)] ? $::env(ECO_ROLE) : "route"}]
+set role [expr {[info exists ::env(ECO_ROLE)] ? $::env(ECO_ROLE) : "main"}]
 
 # sessions
 # one mode a session: set_mode does not switch back once a second mode exists, and read_spef on a second mode's scene
