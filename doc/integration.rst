@@ -132,6 +132,8 @@ Top edges
 
 Each west pin of the top sits level with the partition pin that it reaches and on the same layer, and its strip buffer stands between the two. A band has 197 west pins, which alternate between M4 and M6 along the partition edge. On the east edge the band groups take the height of their band, and the mid-height group lies between y = 181.5 and 217.6 µm on the rebuilt outline. Any pin that would land on an M6 supply strap is moved to M4 on both edges.
 
+Every switching input of the top meets a buffer of its own: the west pins in the strip, the east pins beside their pins. That includes ``scan_in[63:0]``, which pass straight to the partitions' chains, and ``scan_in[87:64]``, which head the top's own chains. ``test_mode`` and ``scan_en`` are static in both timed modes; ``test_mode`` is buffered to its twelve loads (eight partition pins and the select inputs of the test muxes at the east entry), since the port alone drove them at 874 ps of slew (record saloum_top_3).
+
 Partition edges
 ~~~~~~~~~~~~~~~
 

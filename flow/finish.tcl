@@ -11,6 +11,24 @@ global_connect
 check_supplies
 check_placement -verbose
 
+# names
+# a Verilog module may not declare a net and an instance of one name, which the partition's clock stage (gated_leaf_N_M),
+# the top's leaf repeaters and the ECO's hold buffers gave alike, so that the partition's netlist did not elaborate in
+# simulation; each such net takes the suffix _net
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "nets renamed apart from instances of the same name: $renamed"
+
 # database, def and netlist
 # both are written ahead of extraction, which drops the router's patches
 write_db $build/final.odb
