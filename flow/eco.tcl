@@ -155,6 +155,65 @@ proc mend_hold {} {
   est::set_parasitics_src detailed_routing
 }
 
+# slow clock leaves
+# a leaf net with a register clock pin over the limit at SS on the extracted parasitics is shared between its driver and
+# a copy of it at the centroid of its loads farther than the median from the driver. The copy takes the driver's
+# input, so the registers keep their number of stages and about their arrival
+proc split_slow_leaves {limit} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    set worst [expr {max($worst, $slew)}]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    dict set nets [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $nets {
+    set output [$net getFirstOutput]
+    set driver [$output getInst]
+    lassign [$output getAvgXY] -> dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lassign [$iterm getAvgXY] -> x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+    }
+    if {[llength $loads] < 2} continue
+    set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sx 0
+    set sy 0
+    foreach load $moved {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    set master [$driver getMaster]
+    set copy_name "[$driver getName]_leaf_split"
+    while {[$block findInst $copy_name] ne "NULL"} {
+      append copy_name _
+    }
+    set copy [odb::dbInst_create $block $master $copy_name]
+    $copy setLocation [expr {$sx / [llength $moved] - [$master getWidth] / 2}] \
+      [expr {$sy / [llength $moved] - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "${copy_name}_clk"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach load $moved {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr split
+  }
+  append_report [format "clock leaves over %.1f ps at SS (worst %.1f ps): %d split" $limit $worst $split]
+}
+
 # unchanged cells are locked around legalization, so that only new and resized cells move
 proc legalize {before} {
   lassign $before cells
@@ -265,6 +324,13 @@ if {$role eq "repair"} {
     } else {
       puts "scan_clk already drives [[[lindex $loads 0] getInst] getName]"
     }
+  }
+
+  # clock slew
+  # the partition's gated leaf of 36 accumulator registers had 64.4 ps of clock slew at TT after routing against the
+  # limit of 60 (67.6 ps at SS); the first round splits every leaf over 60 ps at SS
+  if {$mode eq "shift"} {
+    split_slow_leaves 60.0
   }
 
   est::set_parasitics_src detailed_routing
