@@ -262,6 +262,29 @@ proc destroy_touched_wires {before} {
   return [dict size $touched]
 }
 
+# names
+# a net named like an instance is read from the parasitics as that instance, so its wires go uncounted: the partition's
+# gated leaf nets, named as their buffers, had no parasitics in the ECO's timing and their clock slew went unseen. Each
+# such net takes the suffix _net before the first extraction, as flow/finish.tcl does for the final views
+if {$role eq "names"} {
+  read_design_db $::env(ECO_DB)
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+  append_report "names: $renamed nets renamed apart from instances"
+  write_db $::env(ECO_OUT)
+  exit
+}
+
 # extraction
 if {$role eq "extract"} {
   read_design_db $::env(ECO_DB)
@@ -468,10 +491,11 @@ if {$role eq "route"} {
 
 # before
 file delete $report $build/eco_paths.txt
-session extract ECO_DB=$build/detail_route.odb ECO_SPEF=$build/eco_before.spef
+session names ECO_DB=$build/detail_route.odb ECO_OUT=$build/eco_input.odb
+session extract ECO_DB=$build/eco_input.odb ECO_SPEF=$build/eco_before.spef
 foreach mode {func shift} {
   foreach corner {ss ff} {
-    session check ECO_WHEN=before ECO_MODE=$mode ECO_CORNER=$corner ECO_DB=$build/detail_route.odb \
+    session check ECO_WHEN=before ECO_MODE=$mode ECO_CORNER=$corner ECO_DB=$build/eco_input.odb \
       ECO_SPEF=$build/eco_before.spef
   }
 }
@@ -480,7 +504,7 @@ foreach mode {func shift} {
 # shift goes first, because its hold buffers sit on scan paths that func times with ample slack, and func's setup
 # repair then sees them. Each round is routed in detail before the next is timed: the func round, timed on the shift
 # round's unrouted nets, stopped with RSZ-0074 when repair built a tree from their partial global routes
-session repair ECO_MODE=shift ECO_DB=$build/detail_route.odb ECO_SPEF=$build/eco_before.spef \
+session repair ECO_MODE=shift ECO_DB=$build/eco_input.odb ECO_SPEF=$build/eco_before.spef \
   ECO_OUT=$build/eco_shift.odb
 session route ECO_LABEL=shift ECO_DB=$build/eco_shift.odb ECO_OUT=$build/eco_shift_routed.odb \
   ECO_DRC=$build/eco_shift_drc.rpt
