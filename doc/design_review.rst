@@ -49,7 +49,7 @@ Plan review
      - core_clk budgets of 330 + 250 ps reached 609 ps with the 5% late derate, over the 600 ps limit. A partition skew of 80 ps left 20 ps for the spread of the top tree, less than OCV alone on 280 ps of unshared branch.
      - high
      - Budgets of 310 + 230 ps (567 ps with the derate), skew of 50 ps in a partition and 50 ps at the partition pins, core offsets early only and lane offsets at most 30 ps late.
-     - ``scripts/check_clock_tree.tcl`` on the routed trees at SS with the late derate and offsets taken out. Partition (runs/, record Third full sign-off run of the partition): skew 36 ps on lane_clk and 39 ps on core_clk, lane_clk insertion 248 ps; core_clk insertion 312 ps, over the 230 ps budget and listed open. Top, on its clock-tree database with placement parasitics (runs/, record Second clock tree, routing and sign-off of the top): core_clk skew 177.8 ps among the top's own registers (over 100), partition pins at up to 333.5 ps (over 310) with a spread of 51.0 ps (over 50), acq_clk pin spread 71.3 ps (over 50); on the routed top, with extracted parasitics: core_clk skew 204.1 ps, insertion 703.8 ps (over 600), pins up to 439.1 ps with a spread of 67.5 ps, acq_clk pin spread 92.6 ps; flat across the hierarchy core_clk skew 233.9 ps and insertion 733.5 ps, acq_clk skew 131.0 ps. The top's tree misses R7's budgets and is open
+     - ``scripts/check_clock_tree.tcl`` on the routed trees at SS with the late derate and offsets taken out. Partition (runs/, record Third full sign-off run of the partition): skew 36 ps on lane_clk and 39 ps on core_clk, lane_clk insertion 248 ps; core_clk insertion 312 ps, over the 230 ps budget and listed open. Top, on its clock-tree database with placement parasitics (runs/, record Second clock tree, routing and sign-off of the top): core_clk skew 177.8 ps among the top's own registers (over 100), partition pins at up to 333.5 ps (over 310) with a spread of 51.0 ps (over 50), acq_clk pin spread 71.3 ps (over 50); on the routed top, with extracted parasitics: core_clk skew 204.1 ps, insertion 703.8 ps (over 600), pins up to 439.1 ps with a spread of 67.5 ps, acq_clk pin spread 92.6 ps; flat across the hierarchy core_clk skew 233.9 ps and insertion 733.5 ps, acq_clk skew 131.0 ps. The top's tree misses R7's budgets and is open. The partition rebuilt with one ICGx5 branch for each clock gate meets its share (runs/, record Partition with rebuilt clock-gate branches, ECO stage and its fifth sign-off run): core_clk 205.6 ps with 53.3 ps of skew, lane_clk 218.0 ps. Its registers now meet the clock 184.0 ps after its pin on average, and the top's register branches end at 535.6 to 565.5 ps on the placement estimate of its clock stage, so balancing both levels puts the partition pins at 350 ps or more: the 310 ps share at the pins needs a top register tree of about 540 ps, which the top does not have yet
    * - R8
      - One offset served SS setup and FF hold, but an offset built from buffers is about half as large at FF. The macro input hold (55 ps with the derate) then failed by about 16 ps on 1,176 pins after the schedule had been called feasible.
      - high

@@ -242,7 +242,7 @@ Both tables are written by ``scripts/schedule_table.py`` from the committed sche
 Partition
 ~~~~~~~~~
 
-The offsets balance the stages of the CDR loop, whose latency is fixed. Routed arrivals are from run saloum_lane_signoff_4.
+The offsets balance the stages of the CDR loop, whose latency is fixed. Routed arrivals are from run saloum_lane_signoff_5.
 
 .. begin partition
 
@@ -262,40 +262,40 @@ The offsets balance the stages of the CDR loop, whose latency is fixed. Routed a
      - ``u_config/lane_cfg*``
      - −16.3 ps
      - −27.2 ps to −5.3 ps
-     - −32.1 ps
-     - −15.8 ps
+     - −25.8 ps
+     - −9.5 ps
      - configuration register that feeds the unit-interval step into the L5 and L6 products; it changes only on a configuration load
    * - ``l5``
      - ``lane_clk``
      - ``u_crossing_timer/crossing_lower*``, ``u_crossing_timer/crossing_partial*``, ``u_crossing_timer/timer_kept*``
      - +11.6 ps
      - +6.2 ps to +20.8 ps
-     - −8.7 ps
-     - −20.3 ps
+     - −6.1 ps
+     - −17.7 ps
      - crossing times launched into the L6 phase-error rows
    * - ``l6``
      - ``lane_clk``
      - ``u_cdr_loop/error_sum_row*``, ``u_cdr_loop/error_carry_row*``
      - +20.0 ps
      - +11.8 ps to +26.4 ps
-     - +5.6 ps
-     - −14.4 ps
+     - +3.7 ps
+     - −16.3 ps
      - carry-save rows of the four phase errors between L6 and the L7 error sum
    * - ``l7``
      - ``lane_clk``
      - ``u_cdr_loop/frequency*``, ``u_cdr_loop/proportional*``, ``u_cdr_loop/error_word*``
      - +24.9 ps
      - +15.4 ps to +30.0 ps
-     - +14.1 ps
-     - −10.8 ps
+     - +5.0 ps
+     - −19.9 ps
      - frequency and proportional terms and the error word between the L7 sum and the L8 phase update
    * - ``l8``
      - ``lane_clk``
      - ``u_cdr_loop/phase*``
      - +25.1 ps
      - +10.6 ps to +30.0 ps
-     - +6.8 ps
-     - −18.3 ps
+     - +14.1 ps
+     - −11.0 ps
      - phase register between its L8 update and its first use at L6
 
 .. end partition
@@ -564,7 +564,7 @@ A partition holds 2,330 scan flip-flops and the top 11,183, a count that the reb
 Measured figures
 ----------------
 
-The top figures come from the rebuilt top (run saloum_top_3) on the outline, strip, grid and clock trunks of the revision at RTL freeze, except where run saloum_top_2 (the first routed top) is named. The partition figures come from its rebuild for that revision (run saloum_lane_signoff_4). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
+The top figures come from the rebuilt top (run saloum_top_3) on the outline, strip, grid and clock trunks of the revision at RTL freeze, except where run saloum_top_2 (the first routed top) is named. The partition figures come from its signed-off build of commit 6ae03a5 (run saloum_lane_signoff_5), on which the top has not yet been built to sign-off, so the top's figures below are from its build on the earlier partition (run saloum_lane_signoff_4). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -597,8 +597,8 @@ The top figures come from the rebuilt top (run saloum_top_3) on the outline, str
      - ``core_clk`` 573.8 ps and 98.4 ps, ``acq_clk`` skew 20.6 ps, lane clocks up to 245.9 ps from the top port and 28.0 ps
      - saloum_top_3
    * - partition, insertion (maximum and mean) and skew from its pins
-     - ``lane_clk`` 229.0, 199.7 and 28.0 ps, ``core_clk`` 269.9, 253.4 and 42.3 ps (budget 230 ps), ``acq_clk`` 104.1, 102.7 and 4.1 ps
-     - saloum_lane_signoff_4
+     - ``lane_clk`` 218.0, 189.8 and 30.3 ps, ``core_clk`` 205.6, 184.0 and 53.3 ps (budget 230 ps), ``acq_clk`` 107.1, 105.0 and 5.5 ps
+     - saloum_lane_signoff_5
    * - top, setup at SS and hold at FF in ``func``
      - −1.9 ps (5 endpoints, worst into a covariance bank's write data, an estimate), −6.5 ps (23 endpoints, peak finder into the result packer)
      - saloum_top_3
@@ -612,38 +612,38 @@ The top figures come from the rebuilt top (run saloum_top_3) on the outline, str
      - 448.2 ps, estimate
      - saloum_top_3
    * - partition, setup at SS and hold at FF in ``func``
-     - −31.6 ps (29 endpoints, worst from ``cfg_write``), −10.2 ps (15 endpoints, worst from ``acq_in``)
-     - saloum_lane_signoff_4
+     - met at every corner: +9.8 ps setup at SS, +5.7 ps hold
+     - saloum_lane_signoff_5
    * - partition, hold in ``shift`` at SS / FF
-     - +9.5 / −0.05 ps (at the ``lane_rst_n`` synchronizer)
-     - saloum_lane_signoff_4
+     - met, +17.6 / +5.7 ps
+     - saloum_lane_signoff_5
    * - top, power at TT on ``test=workload``
      - 180.8 mW, of which 163.7 mW in the partitions (12.31 mW each, from run saloum_lane_signoff_3) and SRAMs, estimate
      - saloum_top_2
    * - partition, power at TT on ``test=workload``
-     - 12.16 mW (clock tree 3.39 mW, leakage 0.04 mW)
-     - saloum_lane_signoff_4
+     - 10.66 mW (clock tree 2.00 mW, leakage 0.04 mW)
+     - saloum_lane_signoff_5
    * - top, static IR drop (limit 2%)
      - within 2% on ``VDD``, 2.19% on ``VSS`` (15.4 mV at a clock trunk repeater beside the partitions' east edge), fed at 20 M7 pin shapes per net, estimate
      - saloum_top_3
    * - partition, static IR drop (limit 1%)
-     - 0.64% on ``VDD`` (4.5 mV), 0.34% on ``VSS``, fed at 9 pin shapes per net
-     - saloum_lane_signoff_4
+     - 0.79% (5.6 mV), fed at 9 pin shapes per net
+     - saloum_lane_signoff_5
    * - cells and area
-     - partition 26,934 cells (3,427 µm²) in 5,980 µm², top 46,772 cells (7,449 µm²) in a die of 79,624 µm²
-     - saloum_lane_signoff_4, saloum_top_3
+     - partition 26,487 cells (3,349 µm²) in 5,980 µm², top 46,772 cells (7,449 µm²) in a die of 79,624 µm²
+     - saloum_lane_signoff_5, saloum_top_3
    * - utilization (limits 58% and 52%)
-     - partition 57.68%, top 50.95%
-     - saloum_lane_signoff_4, saloum_top_3
+     - partition 56.37%, top 50.95%
+     - saloum_lane_signoff_5, saloum_top_3
    * - hold buffers (limits 8% and 10% of cell area)
-     - partition 5.79% (2,723), top 5.20% (5,310)
-     - saloum_lane_signoff_4, saloum_top_3
+     - partition 5.52% (2,534), top 5.20% (5,310)
+     - saloum_lane_signoff_5, saloum_top_3
    * - SLVT share (limit 25%)
-     - partition 7.11%, top 1.25%
-     - saloum_lane_signoff_4, saloum_top_3
+     - partition 6.67%, top 1.25%
+     - saloum_lane_signoff_5, saloum_top_3
    * - router markers
      - partition 0, top 1 (M3 spacing in the spine)
-     - saloum_lane_signoff_4, saloum_top_3
+     - saloum_lane_signoff_5, saloum_top_3
    * - scan shift simulation
      - passes on 88 chains of up to 532 flip-flops
      - saloum_top_3
@@ -651,6 +651,6 @@ The top figures come from the rebuilt top (run saloum_top_3) on the outline, str
 What was run
 ------------
 
-The partition figures of run saloum_lane_signoff_4 come from its full sign-off run and from the project's clock tree, scheduled arrival, utilization, hold-buffer and SLVT checks on the routed partition. The sign-off run ended in FAIL on slack (the figures above and 5 ``acq_out`` endpoints at −15.8 ps) and on its comparison with the recorded figures of the previous outline, with the missing ``scan_clk`` port buffer open. The top figures come from sign-off and the project's checks on the first routed top, with the partition of run saloum_lane_signoff_3 inside it.
+The partition figures of run saloum_lane_signoff_5 come from its full sign-off run, which passed (``SIGNOFF PASS saloum_lane``), and from the project's clock tree, scheduled arrival, utilization, hold-buffer, SLVT, floorplan, scan shift and scan entry checks on the routed partition, all of which passed. The earlier partition of run saloum_lane_signoff_4, inside the top of run saloum_top_3, failed sign-off on slack (−31.6 ps setup, −10.2 ps hold) and on the missing ``scan_clk`` port buffer.
 
-The following were not run. No level has been through ``make views`` with the manifest yet. The ``lane_clkN`` insertion from the top port through the strip buffer, the IR drop with a pin on every M7 strap, and the clock trunks of the top have not been measured on a routed top. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The ``shift`` mode is not modelled in the timing views.
+The following were not run. The partition has been through ``make views`` (9 views with their manifest, at 6ae03a5); the top has not, on this partition. The top has not been routed on the signed-off partition, so none of its figures above belongs to it. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The ``shift`` mode is not modelled in the timing views.

@@ -30,3 +30,8 @@ saloum_top_3,saloum,detail_place,2.9,0.0,,,,
 saloum_top_3,saloum,cts,-7.6,-12.6,-11.3,,,
 saloum_top_3,saloum,global_route,-9.4,-117.3,-2.1,0,,
 saloum_top_3,saloum,final,-1.9,-3.1,-6.5,0,1,7449.2
+saloum_lane_signoff_5,saloum_lane,detail_place,-7.7,-64.5,,,,
+saloum_lane_signoff_5,saloum_lane,cts,-14.2,-120.4,5.0,,,
+saloum_lane_signoff_5,saloum_lane,global_route,-10.8,-177.6,2.5,0,,
+saloum_lane_signoff_5,saloum_lane,eco,9.8,0.0,5.7,,0,
+saloum_lane_signoff_5,saloum_lane,final,9.8,0.0,5.7,0,0,3349.2

@@ -6,37 +6,37 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off**. Both levels were built again on the outline, strip, power grid and clock distribution of the revision at RTL freeze. The partition (build of commit 754ec71, record saloum_lane_signoff_4) routes with no marker and fails sign-off only on slack misses of at most 31.6 ps and the scan_clk port buffer. The top (build of commit 3559925 on that partition, record saloum_top_3) routes with one marker and misses setup by 1.9 ps, hold by 6.5 ps (func) and 18.0 ps (shift), IR drop on VSS by 0.19 points and a few electrical items. Every miss stands in `signoff/pending`. The top's sign-off run of this build had not ended its drc, mutants, levels and record checks when these files were written, so the top has no recorded verdict and its drc row still carries the first top's figure. The ECO stage that is meant to close the last picoseconds (commit d5a768c) and the rebuilt core_clk tree of the partition (3559925) came after these builds and have not run on them.
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition had reached detailed routing when these files were written; its last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), which missed setup by 1.9 ps, hold by 6.5 ps (func) and 18.0 ps (shift), IR drop on VSS by 0.19 points, clock slew and a few electrical items, each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) cannot be met with the present top register tree on the rebuilt partition, whose registers now meet the clock 184 ps after its pin: the cause and the attempts are in `signoff/pending`, row top_clock_tree.
 
 ## Targets
 
-Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit 754ec71 (record saloum_lane_signoff_4), the top's from its build of commit 3559925 on that partition (record saloum_top_3).
+Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit 6ae03a5 (record saloum_lane_signoff_5; no partition input changed up to the commit that adds this text), the top's from its build of commit 3559925 on the earlier partition of commit 754ec71 (record saloum_top_3).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.00 GHz | built at 1.00 GHz, both levels | all runs |
-| Outline | partition at most 6,050 um2, die at most 80,000 um2 | 131.058 x 45.630 um (5,980 um2), 199.530 x 399.060 um (79,624 um2) | saloum_lane_signoff_4, saloum_top_3 |
-| Setup at SS, partition | no negative slack | -31.6 ps, 29 endpoints (cfg_write, elastic buffer); acq_out -15.8 ps | saloum_lane_signoff_4 |
-| Hold, partition | no negative slack in func and shift | func -10.2 ps at FF (15 acq_in endpoints); shift -0.05 ps at FF (one) | saloum_lane_signoff_4 |
-| Sample ports under pin timing | 350 ps from the lane_clk pin | met: +294.9 ps setup at SS, +7.9 ps hold at FF | saloum_lane_signoff_4 |
+| Outline | partition at most 6,050 um2, die at most 80,000 um2 | 131.058 x 45.630 um (5,980 um2), 199.530 x 399.060 um (79,624 um2) | saloum_lane_signoff_5, saloum_top_3 |
+| Setup at SS, partition | no negative slack | met, +9.8 ps | saloum_lane_signoff_5 |
+| Hold, partition | no negative slack in func and shift | met in both modes at every corner, +5.7 ps | saloum_lane_signoff_5 |
+| Sample ports under pin timing | 350 ps from the lane_clk pin | met (sign-off slack passes at every corner); +294.9 ps setup at SS and +7.9 ps hold at FF on the earlier partition | saloum_lane_signoff_5, saloum_lane_signoff_4 |
 | Setup and hold, top | no negative slack in func and shift | setup -1.9 ps (5 endpoints), hold -6.5 ps at FF (23), shift hold -18.0 ps at SS | saloum_top_3 |
 | Flat timing across the hierarchy | no negative slack | func setup +12.5 ps; hold -14.6 ps in func (848) and shift (125) | saloum_top_3 |
 | Search time | at most 17,408 core cycles | 17,028 cycles | bench run test=workload |
-| Placed cells | about 208,000 | 262,244 (8 x 26,934 + 46,772 at the top, routed) | saloum_lane_signoff_4, saloum_top_3 |
-| Utilization, routed | 58% partition, 52% top | 57.68% partition, 50.95% top | saloum_lane_signoff_4, saloum_top_3 |
-| SLVT share | at most 25% | 7.11% partition, 1.25% top | saloum_lane_signoff_4, saloum_top_3 |
-| Hold buffers | under 8% partition, 10% top | 5.79% partition, 5.20% top | saloum_lane_signoff_4, saloum_top_3 |
-| core_clk inside a partition | 230 ps, skew 80 ps | 269.9 ps, skew 42.3 ps | saloum_lane_signoff_4 |
-| lane_clk | 270 ps from the partition pin, 350 ps from the top port | 229.0 ps; 245.9 ps flat from the port | saloum_lane_signoff_4, saloum_top_3 |
+| Placed cells | about 208,000 | 258,668 (8 x 26,487 + 46,772 at the top, routed; the top's count is from its build on the earlier partition) | saloum_lane_signoff_5, saloum_top_3 |
+| Utilization, routed | 58% partition, 52% top | 56.37% partition, 50.95% top | saloum_lane_signoff_5, saloum_top_3 |
+| SLVT share | at most 25% | 6.67% partition, 1.25% top | saloum_lane_signoff_5, saloum_top_3 |
+| Hold buffers | under 8% partition, 10% top | 5.52% partition, 5.20% top | saloum_lane_signoff_5, saloum_top_3 |
+| core_clk inside a partition | 230 ps, skew 80 ps | 205.6 ps, skew 53.3 ps | saloum_lane_signoff_5 |
+| lane_clk | 270 ps from the partition pin, 350 ps from the top port | 218.0 ps; 245.9 ps flat from the port on the earlier partition | saloum_lane_signoff_5, saloum_top_3 |
 | core_clk at the partition pins | 310 ps, spread 50 ps | 315.1 ps, spread 10.2 ps | saloum_top_3 |
 | core_clk flat | 600 ps, skew 100 ps | 573.8 ps, skew 98.4 ps (top registers 74.3 ps) | saloum_top_3 |
-| Scheduled offsets | routed arrivals within 25 ps | partition within 20.3 ps; top within 24.5 ps but one SRAM group at 25.7 ps | saloum_lane_signoff_4, saloum_top_3 |
+| Scheduled offsets | routed arrivals within 25 ps | partition within 19.9 ps; top within 24.5 ps but one SRAM group at 25.7 ps | saloum_lane_signoff_5, saloum_top_3 |
 | SRAM setup slack (L14) | at least 100 ps at SS | 448.2 ps | saloum_top_3 |
-| Router markers | 0 | partition 0, top 1 (M3 in the spine) | saloum_lane_signoff_4, saloum_top_3 |
-| Static IR drop | 1% partition, 2% top | 0.64% partition; top VDD within 2%, VSS 2.19% | saloum_lane_signoff_4, saloum_top_3 |
+| Router markers | 0 | partition 0, top 1 (M3 in the spine) | saloum_lane_signoff_5, saloum_top_3 |
+| Static IR drop | 1% partition, 2% top | 0.79% partition; top VDD within 2%, VSS 2.19% | saloum_lane_signoff_5, saloum_top_3 |
 | Elastic-buffer drift without a flag | plus and minus 3 ns (plan review) | at least 1 ns late and 2 ns early by derivation | doc/specification.rst, Elastic buffer |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_4, CI |
-| Coverage | 90% of lines and branches | passes at both levels | saloum_lane_signoff_4, saloum_top_3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_5, CI |
+| Coverage | 90% of lines and branches | passes at both levels | saloum_lane_signoff_5, saloum_top_3 |
 
 ## Tools
 
@@ -49,7 +49,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only `
 | `.ci/run` | The continuous-integration test: lock, design, bench, mutant and coverage checks, the size test, the reset x-check, the schedule solver test, the partition through global placement, early constraint checks of both levels |
 | `make lane-all`, `make top-all` | A level from synthesis to GDS and views, databases in `build/LEVEL/`; the top builds the routed partition first unless `SKIP_PARTITION=1` |
 | `make lane-eco`, `make top-eco` | The ECO stage on the routed database (repair in both modes, changed cells legalized, touched nets rerouted), which `finish` reads |
-| `make lane-views`, `make top-views` | The hand-off views in `build/LEVEL/views/` with `manifest.csv` (stage, sha256, commit of each file) |
+| `make lane-views`, `make top-views` | The hand-off views in `build/LEVEL/views/` with `manifest.csv` (stage, sha256, commit of each file) ; the partition's also writes `clock_lag.tcl` (`scripts/write_clock_lag.sh`), its mean register insertion, which the top's clock stage balances to |
 | `scripts/schedule_table.py SCHEDULE ARRIVALS_LOG --update doc/integration.rst --marker NAME` | Writes a skew-schedule table of the integration notes from the schedule and the arrival check |
 | `make lane-schedule-file`, `make top-schedule-file` | The skew schedule from the placed level, written to `constraints/LEVEL_skew_schedule.csv`, which the clock-tree stage builds |
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks |
@@ -69,8 +69,8 @@ The specification is in `doc/`: `specification.rst` (design, budgets, floorplan,
 
 The RTL was frozen at commit ec438e8. One change followed, fe1e2f1, which feeds the partitions' core_clk and acq_clk pins after the top's test muxes (specification, introduction).
 
-Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve sign-off runs and the bank-limit test, all passing), constraints of both levels and modes, the outline of both levels from the routed areas, the west port strip, the top's grid clear of the partition pin edges with a supply pin on every M7 strap, the planned clock trunks of the top, routing, GDS and views of both levels, sign-off runs of both levels on the resized builds, flat timing and the flat clock tree check, the reset crossings, the SRAM slack check, scan entry from func under reset on the partition netlist, and the ECO stage as a scripted make target.
+Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve sign-off runs and the bank-limit test, all passing), constraints of both levels and modes, the outline of both levels from the routed areas, the west port strip, the top's grid clear of the partition pin edges with a supply pin on every M7 strap, the planned clock trunks of the top, routing, GDS and views of both levels, flat timing and the flat clock tree check, the reset crossings, the SRAM slack check, scan entry from func under reset on the partition netlist, the ECO stage as a scripted make target (each repair round routed before the next, slow clock leaves split, nets named like instances renamed), and the partition: signed off with every own check passing (record saloum_lane_signoff_5).
 
-Open, each in `signoff/pending` with its figure: slack of both levels (the ECO stage has not run on these builds), the partition's scan_clk port buffer and core_clk insertion (both fixed in the flow after this build and not yet rebuilt), the top's last router marker, the top's VSS drop, the test muxes' select slew and the 64 partition scan_in ports, the core_clk partition pins at 315.1 ps, one SRAM group's arrival, flat hold, and the plus and minus 3 ns drift of the plan review (`drift_review`, a listed miss). The hold repair loop judges slack before legalization and so stops after one pass; this flow fault is open. The partition's timing view carries func arcs only, because a view with the shift arcs left the top's partition inputs unconstrained in func; shift across the hierarchy is timed flat. No `make signoff` has yet run from a clean build folder at one commit, and release 1.0 waits for it.
+Open, each in `signoff/pending` with its figure: every top item. The top's figures in `signoff/pending` are from its build on the earlier partition (record saloum_top_3). Later commits carry a fix for each of them but the clock budget at the partition pins: the top's VSS drop (trunks moved east of the first whole strap pair), the test muxes' select slew and the 64 partition scan_in ports (flow/top_ports.tcl), the clock slew of far leaf registers (leaf repeaters at the clock stage, and the ECO's leaf split), the router's iteration limit, and slack and hold (the ECO stage). None of these is yet confirmed on a routed top. The core_clk partition pins cannot meet 310 ps with the present top register tree on the rebuilt partition (row top_clock_tree). The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. The partition's timing view carries func arcs only, because a view with the shift arcs left the top's partition inputs unconstrained in func; shift across the hierarchy is timed flat. The hold repair loop now legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: the partition's build took three fixes on the way (above), and its `make signoff` run goes on with the top; release 1.0 waits for it.
 
-Build notes: the top was built with `SKIP_PARTITION=1` on the partition build of 754ec71, since 3559925 changes the partition's clock tree stage (runs/saloum_top_3.rst). No stage hash was written by hand.
+Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's figures come from its build with `SKIP_PARTITION=1` on the partition build of 754ec71 (runs/saloum_top_3.rst). No stage hash was written by hand.
