@@ -6,7 +6,7 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition had reached detailed routing when these files were written; its last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), which missed setup by 1.9 ps, hold by 6.5 ps (func) and 18.0 ps (shift), IR drop on VSS by 0.19 points, clock slew and a few electrical items, each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) cannot be met with the present top register tree on the rebuilt partition, whose registers now meet the clock 184 ps after its pin: the cause and the attempts are in `signoff/pending`, row top_clock_tree.
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (same commit inputs) had routed in detail with no router marker, and had not ended its ECO stage, when these files were written; its last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), which missed setup by 1.9 ps, hold by 6.5 ps (func) and 18.0 ps (shift), IR drop on VSS by 0.19 points, clock slew and a few electrical items, each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) cannot be met with the present top register tree on the rebuilt partition, whose registers now meet the clock 184 ps after its pin: the cause and the attempts are in `signoff/pending`, row top_clock_tree.
 
 ## Targets
 
