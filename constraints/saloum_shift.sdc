@@ -6,6 +6,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en high makes every scan flop take SI
 set_case_analysis 1 [get_ports scan_en]
+# the lane clocks reach only the partitions' lane_clk pins, whose own test muxes pass scan_clk in test mode, so no
+# shift path uses them; held low here, so that the pins that the partition's view marks as clocks are not unclocked
+set_case_analysis 0 [get_ports {lane_clk*}]
 
 # ocv
 set_timing_derate -early -cell_delay -net_delay 0.95

@@ -89,9 +89,19 @@ set clock_net_fanout 8
 # within 20 um of the slowest
 set clock_leaf_slew 40.0
 set clock_leaf_reach 20.0
+# each clock gate and each band's plain buffer drives up to 8 registers within 25 um itself, and others through leaf
+# buffers of up to 28 registers within 25 um, and takes a copy of itself for each further 4 leaves (flow/top_clock.tcl,
+# register roots); leaves of 36 registers within 30 um, as in the partition, left 15 leaves over 40 ps of clock slew
+set register_roots {cell ICGx5_ASAP7_75t_L leaf_cell BUFx16f_ASAP7_75t_L direct 8 leaf 28 diameter 25.0 root_leaves 4}
+# the builder's trees below the taps cluster up to 30 sinks within 30 um
+set tree_clusters {30 30}
 set branch_delay_cell BUFx2_ASAP7_75t_R
 set branch_delay_estimate 30.0
 set branch_passes 3
+# each branch's earliest register is padded to within branch_spread of the latest register, and no branch past it
+set branch_spread 50.0
+# padded at each net that drives registers (flow/top_clock.tcl, branches)
+set branch_padding leaf
 
 set hold_margin 6
 set hold_buffer_percent 20

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cells [dict create]
 
-proc trunk_buffer {name master_name input_net x y} {
+proc trunk_buffer {name master_name input_net x y {trunk 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -17,7 +17,9 @@ proc trunk_buffer {name master_name input_net x y} {
   set x [expr {min(max(int($x) - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max(int($y) - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   set inst [odb::dbInst_create $block $master $name]
-  dict set ::trunk_cells $name 1
+  if {$trunk} {
+    dict set ::trunk_cells $name 1
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
@@ -319,9 +321,182 @@ while {[llength $pending]} {
   }
 }
 puts "local trees on [llength $tree_nets] nets"
+# with rebuilt roots the clock nets are repaired after the rebuild, since repair_design crashed later on the builder's
+# buffers taken out (SIGSEGV in findFlatDbNet), as the partition's gated branches had failed on them (ORD-2018)
+set tree_options [expr {[info exists register_roots] ? {} : {-repair_clock_nets}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -repair_clock_nets -clk_nets [join $tree_nets " "]
+  {*}$tree_options -clk_nets [join $tree_nets " "]
+
+# register roots, rebuilt
+# the builder put two to four levels below each clock gate and each band's plain buffer, and the latest branch ended
+# 155 ps after the earliest (565.5 against 409.8 ps on the estimate, clock stage on the partition of 6ae03a5), so every
+# branch was padded to it and the registers' mean came to over 535 ps. As in the partition, each gate takes a stronger
+# cell, and each root drives its registers itself, or through one level of leaf buffers over compact groups of
+# registers; the gates are then hung, within their band, on the tree net that brings their registers' mean nearest the
+# plain registers' mean
+proc register_groups {registers size diameter} {
+  # a group larger than a leaf is halved along the longer side of its box; a group wider than the diameter is cut at
+  # the widest gap between its registers, so that a few registers far from the rest get a leaf of their own
+  set done {}
+  set open [list $registers]
+  while {[llength $open]} {
+    set group [lindex $open end]
+    set open [lrange $open 0 end-1]
+    set xs [lmap entry $group {lindex $entry 1}]
+    set ys [lmap entry $group {lindex $entry 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $group]
+    if {[llength $group] > $size} {
+      set count [expr {int(ceil([llength $group] / double($size)))}]
+      set cut [expr {[llength $group] * ($count / 2) / $count}]
+    } elseif {max($width, $height) > $diameter} {
+      set cut 1
+      set widest -1
+      for {set index 1} {$index < [llength $ordered]} {incr index} {
+        set gap [expr {[lindex $ordered $index $axis] - [lindex $ordered $index-1 $axis]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set cut $index
+        }
+      }
+    } else {
+      lappend done $group
+      continue
+    }
+    lappend open [lrange $ordered 0 [expr {$cut - 1}]] [lrange $ordered $cut end]
+  }
+  return $done
+}
+
+set top_gates {}
+if {[info exists register_roots]} {
+  set gate_master [[ord::get_db] findMaster [dict get $register_roots cell]]
+  set core [$block getCoreArea]
+  set diameter [expr {[dict get $register_roots diameter] * $dbu}]
+  set rebuilt_leaves 0
+  set rebuilt_registers 0
+  set root_copies 0
+  # roots: every clock gate, which takes the stronger cell, and the plain buffer of each band, whose registers sat on
+  # trees of three levels and, with the gates rebuilt alone, ended up to 80 ps after the gated registers on the estimate
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend roots [list $inst GCLK gate]
+    }
+  }
+  dict for {clock nets} $plain_nets {
+    dict for {band net} $nets {
+      lappend roots [list [[$net getFirstOutput] getInst] Y plain]
+    }
+  }
+  foreach root $roots {
+    lassign $root inst output_pin kind
+    set output [[$inst findITerm $output_pin] getNet]
+    set registers {}
+    set removed {}
+    set nets [list $output]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+          lappend removed $load
+          set below [[$load findITerm Y] getNet]
+          if {$below ne "NULL"} {
+            lappend nets $below
+          }
+          continue
+        }
+        lassign [$iterm getAvgXY] -> x y
+        lappend registers [list $iterm $x $y]
+      }
+    }
+    foreach entry $registers {
+      [lindex $entry 0] disconnect
+    }
+    foreach buffer $removed {
+      set below [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$below ne "NULL"} {
+        odb::dbNet_destroy $below
+      }
+    }
+    if {$kind eq "gate"} {
+      $inst swapMaster $gate_master
+    }
+    set groups [register_groups $registers [dict get $register_roots leaf] $diameter]
+    if {[llength $registers] <= [dict get $register_roots direct] && [llength $groups] == 1} {
+      foreach entry $registers {
+        [lindex $entry 0] connect $output
+      }
+      if {$kind eq "gate"} {
+        lappend top_gates [list $inst [lmap entry $registers {lindex $entry 0}]]
+      }
+      incr rebuilt_registers [llength $registers]
+      continue
+    }
+    # a root with more than root_leaves leaves is shared with copies of it, each over a compact set of its leaves,
+    # because one gate drove the eleven leaves of 371 registers at 67 ps and ended 65 ps after the others
+    set centres {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach entry $group {
+        incr sx [lindex $entry 1]
+        incr sy [lindex $entry 2]
+      }
+      lappend centres [list $group [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    set parts [register_groups $centres [dict get $register_roots root_leaves] [expr {2 * ([$core dx] + [$core dy])}]]
+    set part_index 0
+    foreach part $parts {
+      if {$part_index == 0} {
+        set part_root $inst
+        set part_output $output
+      } else {
+        set part_root [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$part_index"]
+        set sx 0
+        set sy 0
+        foreach centre $part {
+          incr sx [lindex $centre 1]
+          incr sy [lindex $centre 2]
+        }
+        $part_root setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
+        $part_root setPlacementStatus PLACED
+        foreach pin [$inst getITerms] {
+          set name [[$pin getMTerm] getName]
+          if {[$pin getSigType] in {POWER GROUND} || $name eq $output_pin || [$pin getNet] eq "NULL"} continue
+          [$part_root findITerm $name] connect [$pin getNet]
+        }
+        set part_output [odb::dbNet_create $block "[$inst getName]_part${part_index}_clk"]
+        $part_output setSigType CLOCK
+        [$part_root findITerm $output_pin] connect $part_output
+        incr root_copies
+      }
+      incr part_index
+      set part_registers {}
+      foreach centre $part {
+        lassign $centre group x y
+        set net [trunk_buffer top_clock_leaf$rebuilt_leaves [dict get $register_roots leaf_cell] $part_output $x $y 0]
+        incr rebuilt_leaves
+        foreach entry $group {
+          [lindex $entry 0] connect $net
+          lappend part_registers [lindex $entry 0]
+        }
+      }
+      incr rebuilt_registers [llength $part_registers]
+      if {$kind eq "gate"} {
+        lappend top_gates [list $part_root $part_registers]
+      }
+    }
+  }
+  puts "clock roots rebuilt: [llength $roots] roots and $root_copies copies, $rebuilt_registers registers on $rebuilt_leaves leaf buffers"
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 
 # wide tree nets
 # a tree net that drives more than clock_net_fanout buffers and gates is shared between its driver and a copy of it,
@@ -370,6 +545,74 @@ foreach net $wide_nets {
   move_loads [lmap load $moved {lindex $load 2}] $output
 }
 puts "wide tree nets split: [llength $wide_nets]"
+
+# gates hung within their band
+# each rebuilt gate moves to the net, from its present one up to its band's tap, whose arrival brings the mean of its
+# registers nearest the mean of the plain registers of its clock, on the delay that the gate and its leaves add; a
+# second pass follows, since each move loads the net that it joins
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_arrival {net} {
+  return [clock_arrival [iterm_name [$net getFirstOutput]]]
+}
+
+proc iterm_mean {iterms} {
+  return [mean_arrival [lmap iterm $iterms {iterm_name $iterm}]]
+}
+
+if {[llength $top_gates]} {
+  set gated_ids [dict create]
+  foreach entry $top_gates {
+    foreach iterm [lindex $entry 1] {
+      dict set gated_ids [$iterm getId] 1
+    }
+  }
+  set_propagated_clock [all_clocks]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set plain_means [dict create]
+    foreach clock $clock_trunks {
+      set plain {}
+      foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [dict exists $gated_ids [$iterm getId]]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        lappend plain $iterm
+      }
+      dict set plain_means $clock [iterm_mean $plain]
+    }
+    set moved 0
+    foreach entry $top_gates {
+      lassign $entry inst registers
+      if {![llength $registers]} continue
+      set clock_pin [$inst findITerm CLK]
+      set clock [get_name [lindex [get_property [get_pins "[$inst getName]/CLK"] clocks] 0]]
+      if {![dict exists $plain_means $clock]} continue
+      set target [dict get $plain_means $clock]
+      set net [$clock_pin getNet]
+      set offset [expr {[iterm_mean $registers] - [driver_arrival $net]}]
+      set best $net
+      while {1} {
+        if {abs([driver_arrival $net] + $offset - $target) < abs([driver_arrival $best] + $offset - $target)} {
+          set best $net
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {[dict exists $trunk_cells [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$best ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+      }
+    }
+    puts [format "gate pass %d: %d gates moved, plain means %s" $pass $moved $plain_means]
+    if {!$moved} break
+  }
+}
 
 # slow leaf nets
 # the tree builder left a few leaf nets with registers far from their driver (the error packers' eb_level registers
@@ -455,25 +698,30 @@ foreach entry $memory_clocks {
 }
 
 # branches
-# the tree builder leaves the gated trees below a tap later than its plain registers, so every branch (a clock gate,
-# or the plain buffer of a band) takes delay buffers at its input until its latest register nears the latest register
-# of the first pass
+# the tree builder leaves the gated trees below a tap later than its plain registers, so every branch takes delay
+# buffers at its input until its earliest register is within branch_spread of the latest register of the first pass,
+# as far as its own latest register allows. With branch_padding leaf a branch is each net that drives registers, since
+# the leaves of one wide gate spread over 70 ps and padding the gate alone left 100 ps of skew on the estimate; with
+# gate it is a clock gate, or the plain buffer of a band
 proc branch_arrivals {clock} {
   set branches [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
     set entry [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-    while {![string match ICG* [[$entry getMaster] getName]] && ![dict exists $::trunk_cells [$entry getName]]} {
+    while {$::branch_padding eq "gate" && ![string match ICG* [[$entry getMaster] getName]] && ![dict exists $::trunk_cells [$entry getName]]} {
       set above [[[$entry findITerm A] getNet] getFirstOutput]
       if {$above eq "NULL"} break
       set entry [$above getInst]
     }
     if {[dict exists $::trunk_cells [$entry getName]] && ![string match *_plain* [$entry getName]]} continue
     set arrival [get_property $pin arrival_max_rise]
-    if {![dict exists $branches [$entry getName]] || $arrival > [dict get $branches [$entry getName]]} {
-      dict set branches [$entry getName] $arrival
+    set name [$entry getName]
+    if {![dict exists $branches $name]} {
+      dict set branches $name [list $arrival $arrival]
     }
+    lassign [dict get $branches $name] early late
+    dict set branches $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
   }
   return $branches
 }
@@ -487,10 +735,12 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
   foreach clock $clock_trunks {
     set branches [branch_arrivals $clock]
     if {$pass == 1} {
-      dict set latest $clock [tcl::mathfunc::max {*}[dict values $branches]]
+      dict set latest $clock [tcl::mathfunc::max {*}[lmap range [dict values $branches] {lindex $range 1}]]
     }
-    dict for {name arrival} $branches {
-      set count [expr {int(([dict get $latest $clock] - $arrival) / $branch_delay_estimate)}]
+    set floor [expr {[dict get $latest $clock] - $branch_spread}]
+    dict for {name range} $branches {
+      lassign $range early late
+      set count [expr {min(int(round(($floor - $early) / $branch_delay_estimate)), int(([dict get $latest $clock] - $late) / $branch_delay_estimate))}]
       if {$count < 1} continue
       set inst [$block findInst $name]
       set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
@@ -502,8 +752,8 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
         incr added
       }
     }
-    set early [tcl::mathfunc::min {*}[dict values $branches]]
-    puts [format "branch pass %d, %s: %d branches from %.1f to %.1f ps" $pass $clock [dict size $branches] $early [dict get $latest $clock]]
+    set early [tcl::mathfunc::min {*}[lmap range [dict values $branches] {lindex $range 0}]]
+    puts [format "branch pass %d, %s: %d branches, registers from %.1f to %.1f ps" $pass $clock [dict size $branches] $early [dict get $latest $clock]]
   }
   puts "branch pass $pass: $added delay buffers"
   if {!$added} break
