@@ -430,30 +430,32 @@ if {$role eq "route"} {
   check_supplies
 
   # route
-  # a pin that loses its access point stops the router with DRT-1231, also on nets that the repair did not touch,
-  # so those nets lose their wires too and the route is run again
+  # a pin that loses its access point stops the router with DRT-1231, also on nets that the repair did not touch. At the
+  # top, each rerun with those nets' wires taken off stopped at another pin, four times in one round, with 800 more
+  # markers each time, so the round is then routed again in full from a fresh global route with every signal wire off
   set_thread_count $route_threads
   set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
   set route [list detailed_route -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
   if {[info exists route_end_iteration]} {
     lappend route -droute_end_iter $route_end_iteration
   }
-  set reruns 0
-  while {[catch {tee -variable route_log $route} message]} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr reruns] > 3} {
+  set full_route 0
+  if {[catch {tee -variable route_log $route} message]} {
+    if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
       error $message
     }
-    foreach {line name} $pins {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} {
-        error "DRT-1231 names $name, which the database does not hold"
-      }
-      set wire [[$iterm getNet] getWire]
+    puts "DRT-1231 at $pin: the round is routed again in full"
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
+    set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
+    global_route -congestion_iterations 50 -critical_nets_percentage 0 -verbose
+    {*}$route
+    set full_route 1
   }
   set_thread_count $threads
 
@@ -481,7 +483,7 @@ if {$role eq "route"} {
       incr unrouted
     }
   }
-  append_report "$::env(ECO_LABEL) detailed route: $markers markers, $unrouted unrouted nets, $reruns reruns after DRT-1231"
+  append_report "$::env(ECO_LABEL) detailed route: $markers markers, $unrouted unrouted nets[expr {$full_route ? ", routed again in full after DRT-1231" : ""}]"
   set channel [open $::env(ECO_OUT).status w]
   puts $channel "$markers $unrouted"
   close $channel
