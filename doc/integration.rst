@@ -210,7 +210,7 @@ Clocks
    * - ``core_clk``
      - 1.00 ns
      - 30 / 8 ps
-     - Port buffer (BUFx16f) at the east entry, then the test mux ``u_core_mux``. After the mux a partition trunk runs west along mid-height to one tap per band, which drives the partition's ``core_clk`` pin and then its mux ``u_core_clk_mux``. A register trunk beside it feeds the top's registers and the SRAM offset chains of each band.
+     - Port buffer (BUFx16f) at the east entry, then the test mux ``u_core_mux``. After the mux a partition trunk runs west along mid-height to one tap per band, which drives the partition's ``core_clk`` pin and then its mux ``u_core_clk_mux``. A register trunk beside it feeds the SRAM offset chains of each band and, from its band taps, the top's clock gates and one plain buffer a band, each of which drives its registers directly or through one level of leaf buffers.
    * - ``acq_clk``
      - 0.80 ns
      - 24 / 8 ps
@@ -226,11 +226,11 @@ Clocks
 
 The functional clocks are asynchronous to each other. ``core_clk`` and the lane clocks must share one frequency reference, because an elastic buffer absorbs phase drift only (section Resets and lane status).
 
-The register trunk is delayed so that the top's registers are clocked with the partition registers, about 253 ps after the partition pins on ``core_clk`` and 103 ps on ``acq_clk`` (the mean insertion of the routed partition at SS). The budgets at SS with the late derate are 310 ps from the port to the partition pins with a spread of 50 ps, 230 ps inside a partition and 600 ps in all for ``core_clk``, and 350 ps from the port for a lane clock (50 ps for the strip buffer and its wire, 270 ps for the lane tree and 30 ps for late offsets). Skew is held to 80 ps within a partition and 100 ps across the hierarchy, scheduled offsets excluded.
+The top's registers are balanced to the partition registers, which the clock reaches 184.0 ps after the partition pins on ``core_clk`` and 105.0 ps on ``acq_clk`` (the mean insertion of the routed partition of 6ae03a5 at SS, written by its build to ``build/saloum_lane/clock_lag.tcl``). The budgets at SS with the late derate are 310 ps from the port to the partition pins with a spread of 50 ps, 230 ps inside a partition and 600 ps in all for ``core_clk``, and 350 ps from the port for a lane clock (50 ps for the strip buffer and its wire, 270 ps for the lane tree and 30 ps for late offsets). Skew is held to 80 ps within a partition and 100 ps across the hierarchy, scheduled offsets excluded.
 
 The insertion that the chip sees at each port, and that the mean-arrival budgets count from, is given in section Measured figures. It was measured on the first routed top, which had neither the port buffers, the sized muxes nor the trunks, and it will change with the rebuilt top.
 
-The mode is changed only while every reset is asserted (``core_rst_n``, ``acq_rst_n`` and ``lane_rst_n0`` to ``lane_rst_n7``), because the test muxes are plain gates and can glitch. In ``shift`` both ``test_mode`` and ``scan_en`` are 1 and all domains run on ``scan_clk``. Only ``func`` and ``shift`` are constrained. A capture cycle (``test_mode`` at 1, ``scan_en`` at 0) runs every domain on ``scan_clk`` and is not timed.
+The mode is changed only while every reset is asserted (``core_rst_n``, ``acq_rst_n`` and ``lane_rst_n0`` to ``lane_rst_n7``), because the test muxes are plain gates and can glitch. In ``shift`` both ``test_mode`` and ``scan_en`` are 1 and all domains run on ``scan_clk``. The lane clocks are not used in ``shift``, where each reaches only the deselected input of its partition's mux, and the shift constraints hold them low. Only ``func`` and ``shift`` are constrained. A capture cycle (``test_mode`` at 1, ``scan_en`` at 0) runs every domain on ``scan_clk`` and is not timed.
 
 Skew schedule
 -------------

@@ -35,3 +35,8 @@ saloum_lane_signoff_5,saloum_lane,cts,-14.2,-120.4,5.0,,,
 saloum_lane_signoff_5,saloum_lane,global_route,-10.8,-177.6,2.5,0,,
 saloum_lane_signoff_5,saloum_lane,eco,9.8,0.0,5.7,,0,
 saloum_lane_signoff_5,saloum_lane,final,9.8,0.0,5.7,0,0,3349.2
+saloum_top_4,saloum,cts,-1.3,-1.6,-10.9,,,
+saloum_top_4,saloum,global_route,-9.8,-156.6,0.1,0,,
+saloum_top_4,saloum,detail_route,,,,,0,
+saloum_top_clock_roots,saloum,cts,2.3,0.0,-3.6,,,
+saloum_top_clock_roots,saloum,global_route,-8.1,-43.4,-2.0,0,,

@@ -6,7 +6,7 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (same commit inputs) had routed in detail with no router marker, and had not ended its ECO stage, when these files were written; its last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), which missed setup by 1.9 ps, hold by 6.5 ps (func) and 18.0 ps (shift), IR drop on VSS by 0.19 points, clock slew and a few electrical items, each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) cannot be met with the present top register tree on the rebuilt partition, whose registers now meet the clock 184 ps after its pin: the cause and the attempts are in `signoff/pending`, row top_clock_tree.
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (stage inputs of 907b66a, record saloum_top_4) routed in detail with no marker, and its extracted layout missed setup at one endpoint (−2.1 ps) and hold at 21 (−21.3 ps in shift) ahead of the ECO; the ECO's routing round then stopped with DRT-1231 at a new pin on each of four reruns and was stopped, so that build has no sign-off run. Commit f380776 routes such a round again in full. The top's last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) was missed on the rebuilt partition with the earlier top register tree (385.1 ps on the global-route estimate); commit 8c4451e rebuilds the roots of the top's register tree, which put the pins at 261.5 ps on the same estimate (record saloum_top_clock_roots). That tree is not yet routed.
 
 ## Targets
 
@@ -28,7 +28,7 @@ Each figure names the run record in `runs/` that made it. The partition's figure
 | Hold buffers | under 8% partition, 10% top | 5.52% partition, 5.20% top | saloum_lane_signoff_5, saloum_top_3 |
 | core_clk inside a partition | 230 ps, skew 80 ps | 205.6 ps, skew 53.3 ps | saloum_lane_signoff_5 |
 | lane_clk | 270 ps from the partition pin, 350 ps from the top port | 218.0 ps; 245.9 ps flat from the port on the earlier partition | saloum_lane_signoff_5, saloum_top_3 |
-| core_clk at the partition pins | 310 ps, spread 50 ps | 315.1 ps, spread 10.2 ps | saloum_top_3 |
+| core_clk at the partition pins | 310 ps, spread 50 ps | 315.1 ps routed, spread 10.2 ps; on the signed-off partition 385.1 ps with the earlier tree and 261.5 ps with rebuilt roots (global-route estimates, not routed) | saloum_top_3, saloum_top_4, saloum_top_clock_roots |
 | core_clk flat | 600 ps, skew 100 ps | 573.8 ps, skew 98.4 ps (top registers 74.3 ps) | saloum_top_3 |
 | Scheduled offsets | routed arrivals within 25 ps | partition within 19.9 ps; top within 24.5 ps but one SRAM group at 25.7 ps | saloum_lane_signoff_5, saloum_top_3 |
 | SRAM setup slack (L14) | at least 100 ps at SS | 448.2 ps | saloum_top_3 |
@@ -71,6 +71,6 @@ The RTL was frozen at commit ec438e8. One change followed, fe1e2f1, which feeds 
 
 Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve sign-off runs and the bank-limit test, all passing), constraints of both levels and modes, the outline of both levels from the routed areas, the west port strip, the top's grid clear of the partition pin edges with a supply pin on every M7 strap, the planned clock trunks of the top, routing, GDS and views of both levels, flat timing and the flat clock tree check, the reset crossings, the SRAM slack check, scan entry from func under reset on the partition netlist, the ECO stage as a scripted make target (each repair round routed before the next, slow clock leaves split, nets named like instances renamed), and the partition: signed off with every own check passing (record saloum_lane_signoff_5).
 
-Open, each in `signoff/pending` with its figure: every top item. The top's figures in `signoff/pending` are from its build on the earlier partition (record saloum_top_3). Later commits carry a fix for each of them but the clock budget at the partition pins: the top's VSS drop (trunks moved east of the first whole strap pair), the test muxes' select slew and the 64 partition scan_in ports (flow/top_ports.tcl), the clock slew of far leaf registers (leaf repeaters at the clock stage, and the ECO's leaf split), the router's iteration limit, and slack and hold (the ECO stage). None of these is yet confirmed on a routed top. The core_clk partition pins cannot meet 310 ps with the present top register tree on the rebuilt partition (row top_clock_tree). The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. The partition's timing view carries func arcs only, because a view with the shift arcs left the top's partition inputs unconstrained in func; shift across the hierarchy is timed flat. The hold repair loop now legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: the partition's build took three fixes on the way (above), and its `make signoff` run goes on with the top; release 1.0 waits for it.
+Open, each in `signoff/pending` with its figure: every top item. The top's figures in `signoff/pending` are from its build on the earlier partition (record saloum_top_3). Later commits carry a fix for each of them: the top's VSS drop (trunks moved east of the first whole strap pair), the test muxes' select slew and the 64 partition scan_in ports (flow/top_ports.tcl), the clock slew of far leaf registers (leaf repeaters at the clock stage, and the ECO's leaf split), the router's iteration limit, slack and hold (the ECO stage, whose routing now survives DRT-1231), the lane clocks unclocked in shift (held low in the shift constraints) and the clock budget at the partition pins (rebuilt register roots, row top_clock_tree). None of these is yet confirmed on a routed top. The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. The partition's timing view carries func arcs only, so the top does not time the partitions' scan paths in shift; shift across the hierarchy is timed flat. Two views with both modes were tried: one written from the shift constraints left the top's partition inputs unconstrained in func, and one that adds the shift view's scan_clk arcs to the func view kept every func figure but made `check_setup` report 3,152 unconstrained endpoints and 8 unclocked scan_clk pins in func at the top, because the top holds scan_clk by case analysis in func. The hold repair loop now legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: a full run takes about seven hours here, longer than a working session, so it is resumed by content hash; release 1.0 waits for it.
 
-Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's figures come from its build with `SKIP_PARTITION=1` on the partition build of 754ec71 (runs/saloum_top_3.rst). No stage hash was written by hand.
+Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's sign-off figures come from its build with `SKIP_PARTITION=1` on the partition build of 754ec71 (runs/saloum_top_3.rst); its build on the signed-off partition is in runs/saloum_top_4.rst and the rebuilt register roots in runs/saloum_top_clock_roots.rst. No stage hash was written by hand.
