@@ -73,4 +73,4 @@ Closed: full-size RTL of both levels, the reference model and the top-level test
 
 Open, each in `signoff/pending` with its figure: every top item. The top's figures in `signoff/pending` are from its build on the earlier partition (record saloum_top_3). Later commits carry a fix for each of them: the top's VSS drop (trunks moved east of the first whole strap pair), the test muxes' select slew and the 64 partition scan_in ports (flow/top_ports.tcl), the clock slew of far leaf registers (leaf repeaters at the clock stage, and the ECO's leaf split), the router's iteration limit, slack and hold (the ECO stage, whose routing now survives DRT-1231), the lane clocks unclocked in shift (held low in the shift constraints) and the clock budget at the partition pins (rebuilt register roots, row top_clock_tree). None of these is yet confirmed on a routed top. The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. The partition's timing view carries func arcs only, so the top does not time the partitions' scan paths in shift; shift across the hierarchy is timed flat. Two views with both modes were tried: one written from the shift constraints left the top's partition inputs unconstrained in func, and one that adds the shift view's scan_clk arcs to the func view kept every func figure but made `check_setup` report 3,152 unconstrained endpoints and 8 unclocked scan_clk pins in func at the top, because the top holds scan_clk by case analysis in func. The hold repair loop now legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: a full run takes about seven hours here, longer than a working session, so it is resumed by content hash; release 1.0 waits for it.
 
-Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's sign-off figures come from its build with `SKIP_PARTITION=1` on the partition build of 754ec71 (runs/saloum_top_3.rst); its build on the signed-off partition is in runs/saloum_top_4.rst and the rebuilt register roots in runs/saloum_top_clock_roots.rst. No stage hash was written by hand.
+Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its ECO stage was built again at commit f380776, whose ECO script changed, and gave a byte-identical database, so every later partition stage is still the one of 6ae03a5. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's sign-off figures come from its build with `SKIP_PARTITION=1` on the partition build of 754ec71 (runs/saloum_top_3.rst); its build on the signed-off partition is in runs/saloum_top_4.rst and the rebuilt register roots in runs/saloum_top_clock_roots.rst. No stage hash was written by hand.
