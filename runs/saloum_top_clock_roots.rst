@@ -86,7 +86,47 @@ The clock stage log of the new tree::
 
 The top registers are 200.3 ps after the partition pins on the estimate, 16 ps more than the partition's own insertion. One delay buffer on the partition trunk would have taken that to 160.6 ps, further from the target, so the balance kept none.
 
+Routed, before the ECO
+----------------------
+
+The top was then built from an empty build folder with ``make LEVEL=saloum all`` at commit f380776, whose stage inputs equal those of 8c4451e but for the ECO script, on the partition build of 6ae03a5. Its clock stage gave −1.4 ps of setup, −5.8 ps of hold at FF and 808 hold buffers, and its global route −7.0 ps of setup, −13.8 ps of hold at FF and −89.0 ps of TNS with no overflow. Detailed routing ended with 0 markers after its seventh iteration (14,739 after the first), 485,193 µm, in 61 minutes on 14 threads.
+
+``scripts/check_clock_tree.tcl`` on the routed database with the ECO stage's first extraction (``eco_input.odb``, ``eco_before.spef``; SS, late derate) passes every limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Routed
+   * - core_clk at the partition pins
+     - 310 ps
+     - 295.0 ps
+   * - spread of the partition pins
+     - 50 ps
+     - 20.6 ps
+   * - core_clk latest top register
+     - 600 ps
+     - 501.6 ps
+   * - core_clk top register mean
+     -
+     - 449.1 ps
+   * - core_clk skew
+     - 100 ps
+     - 94.6 ps
+   * - acq_clk skew
+     - 100 ps
+     - 36.6 ps
+
+Against the global-route estimate of the first build of this tree (261.5 ps and 70.3 ps, above), the routed pins are 33.5 ps later and the skew 24.3 ps wider, so the skew keeps only 5.4 ps to its limit. The ECO stage timed the extracted layout before its repair::
+
+    before func  ss setup      3.1 ps     0 failing  u_lane7/acq_in[23]
+    before func  ff hold      -3.8 ps    19 failing  u_lag_bus/own_data[12]$_DFF_P_/D
+    before shift ss hold     -20.0 ps     6 failing  u_peak_finder/g_row[1].tail[290]$_DFF_P_/SI
+    before shift ff hold     -17.9 ps    39 failing  u_peak_finder/g_row[1].tail[290]$_DFF_P_/SI
+    clock leaves over 60.0 ps at SS (worst 74.2 ps): 0 split
+
 Not yet run
 -----------
 
-This tree has not been routed in detail or signed off. How far the skew moves from the placement estimate to the routed tree is not known at this size, since no estimate of the routed tree of saloum_top_3 (74.3 ps routed) was kept, so the 70.3 ps here is judged against the 100 ps limit with that doubt. Two runs of the clock stage that differed only in the names of the leaf nets gave −6.1 ps and −8.1 ps of setup at global route, so global route figures at this size carry a few picoseconds of run-to-run difference.
+The ECO stage, the finish stage and the sign-off runs of this top had not ended when this record was written, so the tree's figures after the ECO, its clock slew at TT and the flat clock check are not known. The five clock pins over 55 ps at SS on this extraction are SRAM clock pins, each the single load of its offset chain's last BUFx16f (74.2 ps at ``g_slice[2].u_cov_memory``), which the ECO's leaf split does not take; every register clock pin is under 55 ps at SS. The sign-off limit is 60 ps at TT. Two runs of the clock stage that differed only in the names of the leaf nets gave −6.1 ps and −8.1 ps of setup at global route, so global route figures at this size carry a few picoseconds of run-to-run difference.

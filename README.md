@@ -6,7 +6,7 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (stage inputs of 907b66a, record saloum_top_4) routed in detail with no marker, and its extracted layout missed setup at one endpoint (−2.1 ps) and hold at 21 (−21.3 ps in shift) ahead of the ECO; the ECO's routing round then stopped with DRT-1231 at a new pin on each of four reruns and was stopped, so that build has no sign-off run. Commit f380776 routes such a round again in full. The top's last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) was missed on the rebuilt partition with the earlier top register tree (385.1 ps on the global-route estimate); commit 8c4451e rebuilds the roots of the top's register tree, which put the pins at 261.5 ps on the same estimate (record saloum_top_clock_roots). That tree is not yet routed.
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (stage inputs of 907b66a, record saloum_top_4) routed in detail with no marker, and its extracted layout missed setup at one endpoint (−2.1 ps) and hold at 21 (−21.3 ps in shift) ahead of the ECO; the ECO's routing round then stopped with DRT-1231 at a new pin on each of four reruns and was stopped, so that build has no sign-off run. Commit f380776 routes such a round again in full. The top's last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) was missed on the rebuilt partition with the earlier top register tree (385.1 ps on the global-route estimate); commit 8c4451e rebuilds the roots of the top's register tree, which put the pins at 261.5 ps on the same estimate and at 295.0 ps on the routed and extracted top before its ECO, with 94.6 ps of skew against 100 (record saloum_top_clock_roots). That top's ECO and sign-off had not ended when this landed.
 
 ## Targets
 
@@ -28,7 +28,7 @@ Each figure names the run record in `runs/` that made it. The partition's figure
 | Hold buffers | under 8% partition, 10% top | 5.52% partition, 5.20% top | saloum_lane_signoff_5, saloum_top_3 |
 | core_clk inside a partition | 230 ps, skew 80 ps | 205.6 ps, skew 53.3 ps | saloum_lane_signoff_5 |
 | lane_clk | 270 ps from the partition pin, 350 ps from the top port | 218.0 ps; 245.9 ps flat from the port on the earlier partition | saloum_lane_signoff_5, saloum_top_3 |
-| core_clk at the partition pins | 310 ps, spread 50 ps | 315.1 ps routed, spread 10.2 ps; on the signed-off partition 385.1 ps with the earlier tree and 261.5 ps with rebuilt roots (global-route estimates, not routed) | saloum_top_3, saloum_top_4, saloum_top_clock_roots |
+| core_clk at the partition pins | 310 ps, spread 50 ps | 315.1 ps routed, spread 10.2 ps; on the signed-off partition 385.1 ps with the earlier tree (global-route estimate) and 295.0 ps, spread 20.6 ps, with rebuilt roots (routed, before the ECO) | saloum_top_3, saloum_top_4, saloum_top_clock_roots |
 | core_clk flat | 600 ps, skew 100 ps | 573.8 ps, skew 98.4 ps (top registers 74.3 ps) | saloum_top_3 |
 | Scheduled offsets | routed arrivals within 25 ps | partition within 19.9 ps; top within 24.5 ps but one SRAM group at 25.7 ps | saloum_lane_signoff_5, saloum_top_3 |
 | SRAM setup slack (L14) | at least 100 ps at SS | 448.2 ps | saloum_top_3 |
