@@ -155,14 +155,102 @@ proc mend_hold {} {
   est::set_parasitics_src detailed_routing
 }
 
+# macro clock pins
+# the last buffer of an SRAM's offset chain is created at the macro's centre and legalized beside the macro, which
+# left up to 39 um of wire to the clock pin on the far edge: 74.2 ps of clock slew at SS and 68.0 ps at TT on the
+# routed top, against 60 at TT in sign-off. The buffer moves next to the pin, so that the long wire is driven into
+# the buffer's input and not into the SRAM. The logic beside the pins is dense, and legalization with every other
+# cell locked put the buffers back where they were, so the buffer takes the free span of a row nearest to the pin
+# side of the macro, within macro_pin_window um. Returns 1 if it moved
+set macro_pin_window 12.0
+proc move_to_macro_pin {driver load} {
+  global macro_pin_window
+  set macro [$load getInst]
+  if {![[$macro getMaster] isBlock]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  lassign [$load getAvgXY] -> x y
+  set box [$macro getBBox]
+  set master [$driver getMaster]
+  set width [$master getWidth]
+  # the target: the buffer's output beside the pin, outside the macro edge nearest to it
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $width}] $y] \
+    [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
+    [list [expr {$y - [$box yMin]}] [expr {$x - $width / 2}] [$box yMin]] \
+    [list [expr {[$box yMax] - $y}] [expr {$x - $width / 2}] [$box yMax]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] -> target_x target_y
+  set window [expr {round($macro_pin_window * [$block getDbUnitsPerMicron])}]
+  set x_low [expr {$target_x - $window}]
+  set x_high [expr {$target_x + $width + $window}]
+  set y_low [expr {$target_y - $window}]
+  set y_high [expr {$target_y + $window}]
+  # occupied spans in the window, by row bottom
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {$inst eq $driver || [[$inst getMaster] isFiller]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= $x_low || [$cell xMin] >= $x_high || [$cell yMax] <= $y_low || [$cell yMin] >= $y_high} continue
+    dict lappend taken [$cell yMin] [list [$cell xMin] [$cell xMax]]
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if {$row_y < $y_low || $row_y > $y_high} continue
+    if {[$row_box xMax] <= $x_low || [$row_box xMin] >= $x_high} continue
+    set site [$row getSpacing]
+    set origin [$row_box xMin]
+    set spans [expr {[dict exists $taken $row_y] ? [lsort -integer -index 0 [dict get $taken $row_y]] : {}}]
+    # free spans between the taken ones, clipped to the row and the window
+    set start [expr {max($origin, $x_low)}]
+    set start [expr {$origin + (($start - $origin + $site - 1) / $site) * $site}]
+    lappend spans [list [expr {min([$row_box xMax], $x_high)}] [expr {min([$row_box xMax], $x_high)}]]
+    foreach span $spans {
+      lassign $span span_low span_high
+      set end [expr {min($span_low, [$row_box xMax], $x_high)}]
+      if {$end - $start >= $width} {
+        # the place in this free span nearest to the target, on the site grid
+        set place [expr {min(max($target_x, $start), $end - $width)}]
+        set place [expr {$origin + (($place - $origin) / $site) * $site}]
+        if {$place < $start} {
+          incr place $site
+        }
+        if {$place + $width <= $end} {
+          set distance [expr {abs($place - $target_x) + abs($row_y + [$master getHeight] / 2 - $target_y)}]
+          if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $place $row_y [$row getOrient]]
+          }
+        }
+      }
+      set next [expr {max($start, $span_high)}]
+      set start [expr {$origin + (($next - $origin + $site - 1) / $site) * $site}]
+    }
+  }
+  if {![llength $best]} {
+    puts "no free span within $macro_pin_window um of [$macro getName]'s clock pin"
+    return 0
+  }
+  lassign $best distance new_x new_y orient
+  $driver setOrient $orient
+  $driver setLocation $new_x $new_y
+  $driver setPlacementStatus PLACED
+  puts [format "%s moved beside %s/%s, %.2f um from the target" [$driver getName] [$macro getName] \
+    [[$load getMTerm] getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  return 1
+}
+
 # slow clock leaves
 # a leaf net with a register clock pin over the limit at SS on the extracted parasitics is shared between its driver and
 # a copy of it at the centroid of its loads farther than the median from the driver. The copy takes the driver's
-# input, so the registers keep their number of stages and about their arrival
+# input, so the registers keep their number of stages and about their arrival. A net whose only load is a macro's
+# clock pin has its driver moved next to the pin instead
 proc split_slow_leaves {limit} {
   set block [ord::get_db_block]
   set nets [dict create]
   set worst 0.0
+  set beside 0
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= $limit} continue
@@ -182,6 +270,12 @@ proc split_slow_leaves {limit} {
       if {[$iterm getIoType] ne "INPUT"} continue
       lassign [$iterm getAvgXY] -> x y
       lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+    }
+    if {[llength $loads] == 1} {
+      if {[move_to_macro_pin $driver [lindex $loads 0 3]]} {
+        incr beside
+      }
+      continue
     }
     if {[llength $loads] < 2} continue
     set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
@@ -211,7 +305,8 @@ proc split_slow_leaves {limit} {
     }
     incr split
   }
-  append_report [format "clock leaves over %.1f ps at SS (worst %.1f ps): %d split" $limit $worst $split]
+  append_report [format "clock leaves over %.1f ps at SS (worst %.1f ps): %d split, %d macro clock drivers moved beside their pin" \
+    $limit $worst $split $beside]
 }
 
 # unchanged cells are locked around legalization, so that only new and resized cells move
