@@ -147,21 +147,31 @@ ci-lane:
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
 # the top's floorplan is judged after the clock tree, where the scan port buffers placed at their pins are legal
-# a failed check is noted and the rest still run, and the target fails at the end if any did
+# a failed check is noted and the rest still run, and the target fails at the end if any did. Once both levels are
+# built, the two sign-off runs and the own checks are independent: 'make -j3 signoff' runs them side by side
 LANE := build/saloum_lane
 TOP := build/saloum
 FAILURES := build/signoff_failures.txt
+SIGNOFF_CORES ?= 4
 
 define check
 	@$(2) || echo "$(1)" >> $(FAILURES)
 endef
 
-signoff:
+.PHONY: signoff-build signoff-lane signoff-top signoff-own
+
+signoff-build:
 	@rm -f $(FAILURES)
 	$(MAKE) LEVEL=saloum_lane BUILD=$(LANE) all
 	$(MAKE) LEVEL=saloum BUILD=$(TOP) all
-	$(call check,signoff saloum_lane,signoff run signoff/saloum_lane.toml)
-	$(call check,signoff saloum,signoff run signoff/saloum.toml)
+
+signoff-lane: signoff-build
+	$(call check,signoff saloum_lane,signoff run signoff/saloum_lane.toml -j $(SIGNOFF_CORES))
+
+signoff-top: signoff-build
+	$(call check,signoff saloum,signoff run signoff/saloum.toml -j $(SIGNOFF_CORES))
+
+signoff-own: signoff-build
 	$(call check,hold buffers saloum_lane,ODB_FILE=$(LANE)/final.odb LIMIT_PCT=8 $(OPENROAD) scripts/check_hold_buffers.tcl)
 	$(call check,hold buffers saloum,ODB_FILE=$(TOP)/final.odb LIMIT_PCT=10 $(OPENROAD) scripts/check_hold_buffers.tcl)
 	$(call check,utilization saloum_lane,ODB_FILE=$(LANE)/final.odb KIND=partition $(OPENROAD) scripts/check_utilization.tcl)
@@ -184,7 +194,10 @@ signoff:
 	{ cat $(TOP)/scan_chains.csv; for lane in 0 1 2 3 4 5 6 7; do awk -F, -v lane=$$lane 'NR > 1 { print lane * 8 + $$1 "," $$2 }' $(LANE)/scan_chains.csv; done; } > $(TOP)/scan_chains_with_partitions.csv
 	$(call check,scan shift saloum,SCAN_BUILD=$(TOP)/scan_shift scripts/scan_shift_sim.sh $(TOP)/final_with_partitions.v saloum $(TOP)/scan_chains_with_partitions.csv)
 	$(call check,reset x-check,scripts/reset_xcheck.sh)
+
+signoff: signoff-lane signoff-top signoff-own
 	@if [ -s $(FAILURES) ]; then echo "failed:"; cat $(FAILURES); exit 1; fi
+	@echo "make signoff: every sign-off run and own check passed"
 
 clean:
 	rm -rf $(BUILD)
