@@ -20,11 +20,91 @@ proc session {role args} {
   exec env ECO_ROLE=$role {*}$args openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
 }
 
+# a routing round: its session, and a session of its own that routes the round in full where the first met DRT-1231
+proc route_round {args} {
+  foreach setting $args {
+    lassign [split $setting =] name value
+    set options($name) $value
+  }
+  file delete $options(ECO_OUT).status $options(ECO_OUT).unrouted.odb
+  session route {*}$args
+  if {[file exists $options(ECO_OUT).unrouted.odb]} {
+    file delete $options(ECO_DRC)
+    session route_full {*}$args
+  }
+  # up to two passes over the nets of the markers left, while they fall
+  for {set pass 0} {$pass <= 2} {incr pass} {
+    if {![file exists $options(ECO_OUT).status]} {
+      error "the $options(ECO_LABEL) routing round wrote no status"
+    }
+    set channel [open $options(ECO_OUT).status]
+    lassign [string trim [read $channel]] markers unrouted
+    close $channel
+    if {$markers == 0 || $pass == 2 || ($pass > 0 && $markers >= $last)} break
+    set last $markers
+    # a pass that fails, DRT-1231 among other causes, leaves the round as it was before the pass
+    foreach file [list $options(ECO_OUT) $options(ECO_OUT).status $options(ECO_DRC)] {
+      file copy -force $file $file.before_clean
+    }
+    file delete $options(ECO_OUT).status
+    if {[catch {session route_clean {*}$args} message]} {
+      foreach file [list $options(ECO_OUT) $options(ECO_OUT).status $options(ECO_DRC)] {
+        file rename -force $file.before_clean $file
+      }
+      append_report "$options(ECO_LABEL) marker pass failed ([lindex [split $message \n] 0]), the round keeps its routing"
+      break
+    }
+  }
+}
+
 proc append_report {text} {
   global report
   set channel [open $report a]
   puts $channel $text
   close $channel
+}
+
+# the router's command, with the level's iteration limit
+proc route_command {} {
+  global route_end_iteration
+  set route [list detailed_route -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
+  if {[info exists route_end_iteration]} {
+    lappend route -droute_end_iter $route_end_iteration
+  }
+  return $route
+}
+
+# markers and unrouted nets of a routed round, in the report and beside the database
+proc finish_route {note} {
+  set block [ord::get_db_block]
+  set markers 0
+  if {[file exists $::env(ECO_DRC)]} {
+    set channel [open $::env(ECO_DRC)]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set cells 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isCore]} {
+        incr cells
+      }
+    }
+    if {$cells && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  append_report "$::env(ECO_LABEL) detailed route: $markers markers, $unrouted unrouted nets$note"
+  set channel [open $::env(ECO_OUT).status w]
+  puts $channel "$markers $unrouted"
+  close $channel
+  write_db $::env(ECO_OUT)
 }
 
 proc read_timing {mode spef} {
@@ -527,19 +607,16 @@ if {$role eq "route"} {
   # route
   # a pin that loses its access point stops the router with DRT-1231, also on nets that the repair did not touch. At the
   # top, each rerun with those nets' wires taken off stopped at another pin, four times in one round, with 800 more
-  # markers each time, so the round is then routed again in full from a fresh global route with every signal wire off
+  # markers each time. The round is then routed again in full, with every signal wire off, in a session of its own:
+  # routed in full in the session that had met DRT-1231, the top's shift round stuck at 288 markers from the fourth
+  # iteration to the twentieth, where the same layout had routed from its global route to 0 markers in five
   set_thread_count $route_threads
   set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-  set route [list detailed_route -output_drc $::env(ECO_DRC) -save_guide_updates -verbose 1]
-  if {[info exists route_end_iteration]} {
-    lappend route -droute_end_iter $route_end_iteration
-  }
-  set full_route 0
-  if {[catch {tee -variable route_log $route} message]} {
+  if {[catch {tee -variable route_log [route_command]} message]} {
     if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
       error $message
     }
-    puts "DRT-1231 at $pin: the round is routed again in full"
+    puts "DRT-1231 at $pin: the round is routed again in full in a new session"
     foreach net [$block getNets] {
       if {[$net isSpecial]} continue
       set wire [$net getWire]
@@ -547,42 +624,57 @@ if {$role eq "route"} {
         odb::dbWire_destroy $wire
       }
     }
-    set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
-    global_route -congestion_iterations 50 -critical_nets_percentage 0 -verbose
-    {*}$route
-    set full_route 1
+    write_db $::env(ECO_OUT).unrouted.odb
+    exit
   }
   set_thread_count $threads
+  finish_route ""
+  exit
+}
 
-  # check
-  set markers 0
-  if {[file exists $::env(ECO_DRC)]} {
-    set channel [open $::env(ECO_DRC)]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr markers
-      }
-    }
-    close $channel
-  }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    set cells 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isCore]} {
-        incr cells
-      }
-    }
-    if {$cells && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  append_report "$::env(ECO_LABEL) detailed route: $markers markers, $unrouted unrouted nets[expr {$full_route ? ", routed again in full after DRT-1231" : ""}]"
-  set channel [open $::env(ECO_OUT).status w]
-  puts $channel "$markers $unrouted"
+# routing in full, after DRT-1231 in the round's routing session
+if {$role eq "route_full"} {
+  read_design_db $::env(ECO_OUT).unrouted.odb
+  set_thread_count $route_threads
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
+  global_route -congestion_iterations 50 -critical_nets_percentage 0 -verbose
+  {*}[route_command]
+  set_thread_count $threads
+  finish_route ", routed again in full after DRT-1231 in a new session"
+  file delete $::env(ECO_OUT).unrouted.odb
+  exit
+}
+
+# markers left by a round
+# the nets named in the router's markers lose their wires and are routed again in a new session, whose pin access is
+# computed afresh; the round's database, status and markers before the pass are kept beside them
+if {$role eq "route_clean"} {
+  read_design_db $::env(ECO_OUT)
+  set block [ord::get_db_block]
+  set channel [open $::env(ECO_DRC)]
+  set text [read $channel]
   close $channel
-  write_db $::env(ECO_OUT)
+  set names [dict create]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  set destroyed 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "$destroyed nets named in the markers lose their wires"
+  set_thread_count $route_threads
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  {*}[route_command]
+  set_thread_count $threads
+  finish_route ", after $destroyed nets named in the markers were routed again in a new session"
   exit
 }
 
@@ -603,13 +695,13 @@ foreach mode {func shift} {
 # round's unrouted nets, stopped with RSZ-0074 when repair built a tree from their partial global routes
 session repair ECO_MODE=shift ECO_DB=$build/eco_input.odb ECO_SPEF=$build/eco_before.spef \
   ECO_OUT=$build/eco_shift.odb
-session route ECO_LABEL=shift ECO_DB=$build/eco_shift.odb ECO_OUT=$build/eco_shift_routed.odb \
+route_round ECO_LABEL=shift ECO_DB=$build/eco_shift.odb ECO_OUT=$build/eco_shift_routed.odb \
   ECO_DRC=$build/eco_shift_drc.rpt
 session extract ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef
 session repair ECO_MODE=func ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef \
   ECO_OUT=$build/eco_repair.odb
 file delete $build/eco_drc.rpt
-session route ECO_LABEL=func ECO_DB=$build/eco_repair.odb ECO_OUT=$build/eco.odb ECO_DRC=$build/eco_drc.rpt
+route_round ECO_LABEL=func ECO_DB=$build/eco_repair.odb ECO_OUT=$build/eco.odb ECO_DRC=$build/eco_drc.rpt
 set channel [open $build/eco.odb.status]
 lassign [string trim [read $channel]] markers unrouted
 close $channel
