@@ -60,7 +60,21 @@ The markers that would not fall are at pin accesses, the router computes pin acc
 ECO at 57a6751
 --------------
 
-The ECO of 57a6751 began again from the routed top and repeated the first round of a1c0afb (the same four SRAM clock drivers moved, 213 hold buffers, 434 nets to route). Its routing session met DRT-1231 at the same flip-flop's SE pin, wrote the round with every signal wire off and ended, and a new session routed the round in full from a fresh global route: 15,630 markers after iteration 0 and 1,742 after iteration 1, against 14,739 and 1,618 in the stage ``detail_route``. It was in its third iteration, 80 minutes after the new session began, with the partition's ECO of the same commit running beside it, when this record was written.
+The ECO of 57a6751 began again from the routed top and repeated the first round of a1c0afb (the same four SRAM clock drivers moved, 213 hold buffers, 434 nets to route). Its routing session met DRT-1231 at the same flip-flop's SE pin, wrote the round with every signal wire off and ended, and a new session routed the round in full from a fresh global route: the round came to 0 markers after iteration 11, at 13:51 UTC, about 100 minutes after the new session began (with the marker pass below and the partition's ECO running beside it on the same cores)::
+
+    shift detailed route: 0 markers, 0 unrouted nets, routed again in full after DRT-1231 in a new session
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Markers after each iteration
+   * - the stage ``detail_route``
+     - 14,739, 1,618, 971, 42, 1, 0
+   * - the ECO's shift round of 57a6751, in full in a new session after DRT-1231
+     - 15,630, 1,742, 1,036, 39, 3, 3, 2, 2, 2, 2, 2, 0
+
+The stage went on to its func round, which had not ended when this record was written. The partition's ECO of 57a6751 gave the same byte-identical database as before (sha256 742bdba8...).
 
 Marker pass
 -----------

@@ -6,7 +6,7 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (stage inputs of 907b66a, record saloum_top_4) routed in detail with no marker, and its extracted layout missed setup at one endpoint (−2.1 ps) and hold at 21 (−21.3 ps in shift) ahead of the ECO; the ECO's routing round then stopped with DRT-1231 at a new pin on each of four reruns and was stopped, so that build has no sign-off run. Commit f380776 routes such a round again in full. That was tried on the top of the rebuilt register roots (record saloum_top_5): routed in full in the session that had met DRT-1231, the round stuck at 288 markers, and the next round met DRT-1231 again, so commit 57a6751 routes such a round in full in a new session; that ECO was running when this landed. The top's last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) was missed on the rebuilt partition with the earlier top register tree (385.1 ps on the global-route estimate); commit 8c4451e rebuilds the roots of the top's register tree, which put the pins at 261.5 ps on the same estimate and at 295.0 ps on the routed and extracted top before its ECO, with 94.6 ps of skew against 100 (record saloum_top_clock_roots). Four SRAM clock pins of that top read up to 68.0 ps of clock slew at TT against 60, their offset chains' last buffers standing beside the macros' far edges; the ECO stage moves such a buffer beside its pin since commit a1c0afb (record saloum_top_5).
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (stage inputs of 907b66a, record saloum_top_4) routed in detail with no marker, and its extracted layout missed setup at one endpoint (−2.1 ps) and hold at 21 (−21.3 ps in shift) ahead of the ECO; the ECO's routing round then stopped with DRT-1231 at a new pin on each of four reruns and was stopped, so that build has no sign-off run. Commit f380776 routes such a round again in full. That was tried on the top of the rebuilt register roots (record saloum_top_5): routed in full in the session that had met DRT-1231, the round stuck at 288 markers, and the next round met DRT-1231 again, so commit 57a6751 routes such a round in full in a new session, where the same round came to 0 markers after 11 iterations; that ECO's func round was running when this landed. The top's last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) was missed on the rebuilt partition with the earlier top register tree (385.1 ps on the global-route estimate); commit 8c4451e rebuilds the roots of the top's register tree, which put the pins at 261.5 ps on the same estimate and at 295.0 ps on the routed and extracted top before its ECO, with 94.6 ps of skew against 100 (record saloum_top_clock_roots). Four SRAM clock pins of that top read up to 68.0 ps of clock slew at TT against 60, their offset chains' last buffers standing beside the macros' far edges; the ECO stage moves such a buffer beside its pin since commit a1c0afb (record saloum_top_5).
 
 ## Targets
 
@@ -73,4 +73,4 @@ Closed: full-size RTL of both levels, the reference model and the top-level test
 
 Open, each in `signoff/pending` with its figure: every top item. The top's figures in `signoff/pending` are from its build on the earlier partition (record saloum_top_3). Later commits carry a fix for each of them: the top's VSS drop (trunks moved east of the first whole strap pair), the test muxes' select slew and the 64 partition scan_in ports (flow/top_ports.tcl), the clock slew of far leaf registers and of the SRAM clock pins (leaf repeaters at the clock stage, the ECO's leaf split and its move of an SRAM chain's last buffer beside the pin), the router's iteration limit, slack and hold (the ECO stage, whose rounds are routed again in full in a new session after DRT-1231, since commit 57a6751), the lane clocks unclocked in shift (held low in the shift constraints) and the clock budget at the partition pins (rebuilt register roots, row top_clock_tree). None of these is yet confirmed on a routed top. The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. The partition's timing view carries func arcs only, so the top does not time the partitions' scan paths in shift; shift across the hierarchy is timed flat. Two views with both modes were tried: one written from the shift constraints left the top's partition inputs unconstrained in func, and one that adds the shift view's scan_clk arcs to the func view kept every func figure but made `check_setup` report 3,152 unconstrained endpoints and 8 unclocked scan_clk pins in func at the top, because the top holds scan_clk by case analysis in func. The hold repair loop now legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: a full run takes about seven hours here, longer than a working session, so it is resumed by content hash; release 1.0 waits for it.
 
-Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its ECO stage was built again at commit f380776, whose ECO script changed, and gave a byte-identical database, so every later partition stage is still the one of 6ae03a5. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's sign-off figures come from its build with `SKIP_PARTITION=1` on the partition build of 754ec71 (runs/saloum_top_3.rst); its build on the signed-off partition is in runs/saloum_top_4.rst and the rebuilt register roots in runs/saloum_top_clock_roots.rst. No stage hash was written by hand.
+Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its ECO stage was built again at commits f380776, a1c0afb and 57a6751, each of which changed the ECO script, and gave a byte-identical database each time, so every later partition stage is still the one of 6ae03a5. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's sign-off figures come from its build with `SKIP_PARTITION=1` on the partition build of 754ec71 (runs/saloum_top_3.rst); its build on the signed-off partition is in runs/saloum_top_4.rst and the rebuilt register roots in runs/saloum_top_clock_roots.rst. No stage hash was written by hand.
