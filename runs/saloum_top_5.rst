@@ -1,7 +1,7 @@
 Top ECO on the rebuilt register roots: SRAM clock drivers and routing after DRT-1231
 ===================================================================================
 
-The top of record saloum_top_clock_roots (stage inputs of f380776 up to detailed routing, 0 router markers, on the partition of record saloum_lane_signoff_5) went through its ECO stage twice in this record, at commits a1c0afb and 57a6751. Neither ECO had given a database when this record was written, so this top has no finish stage, views or sign-off run yet.
+The top of record saloum_top_clock_roots (stage inputs of f380776 up to detailed routing, 0 router markers, on the partition of record saloum_lane_signoff_5) went through its ECO stage twice in this record, at commits a1c0afb and 57a6751. The ECO of a1c0afb was stopped; that of 57a6751 gave a database with no router marker. The finish stage was running on it when this record was written, and the top has no views or sign-off run on it yet.
 
 SRAM clock slew
 ---------------
@@ -74,7 +74,17 @@ The ECO of 57a6751 began again from the routed top and repeated the first round 
    * - the ECO's shift round of 57a6751, in full in a new session after DRT-1231
      - 15,630, 1,742, 1,036, 39, 3, 3, 2, 2, 2, 2, 2, 0
 
-The stage went on to its func round, which had not ended when this record was written. The partition's ECO of 57a6751 gave the same byte-identical database as before (sha256 742bdba8...).
+The func round (30 cells added, 6 resized, 67 nets to route) met DRT-1231 in its second iteration at ``g_acq[5].u_acq_stage/q[35]$_DFF_P_/D``, the same pin as at a1c0afb, and was routed in full in a new session as well: 15,300, 1,700, 859, 36, 1 and 0 markers, about 55 minutes alone on 14 threads. The stage then timed the extracted result one mode and corner a session (``build/saloum/eco_report.txt``)::
+
+    func detailed route: 0 markers, 0 unrouted nets, routed again in full after DRT-1231 in a new session
+    after  func  ss setup      4.7 ps     0 failing  g_slice[1].u_cov_bank/sram_wd[7]$_SDFF_PP0_/D
+    after  func  ss hold      15.9 ps     0 failing  u_lag_bus/own_data[3]$_DFF_P_/SI
+    after  func  ff setup    194.2 ps     0 failing  u_lane6/acq_in[23]
+    after  func  ff hold       3.2 ps     0 failing  g_slice[7].u_err_packer/lane_invalid$_SDFFE_PN0P_/SI
+    after  shift ss hold      15.9 ps     0 failing  u_lag_bus/own_data[3]$_DFF_P_/SI
+    after  shift ff hold      -3.4 ps     1 failing  g_slice[2].u_lag_shifter/lag_offset_q[0]$_DFF_P_/SI
+
+So the ECO of 57a6751 ended with no router marker, setup and func hold met, and one shift hold miss of 3.4 ps at FF on a scan input: the func round's full route moved wires of nets that the shift round had repaired. The whole stage took about 4 hours 20 minutes with the two full routes and the runs beside it. The partition's ECO of 57a6751 gave the same byte-identical database as before (sha256 742bdba8...).
 
 Marker pass
 -----------
@@ -84,4 +94,4 @@ The marker pass of 57a6751 was tried by itself on a copy of the shift round's ro
 Not run
 -------
 
-The finish stage, the views, both sign-off runs and the own checks of the top were not run on this build when this record was written. The top's sign-off figures in ``signoff/pending`` stay those of saloum_top_3.
+The views, both sign-off runs and the own checks of the top were not run on this build when this record was written, and the SRAM clock slew after the ECO was not measured. The top's sign-off figures in ``signoff/pending`` stay those of saloum_top_3.

@@ -6,7 +6,7 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (stage inputs of 907b66a, record saloum_top_4) routed in detail with no marker, and its extracted layout missed setup at one endpoint (−2.1 ps) and hold at 21 (−21.3 ps in shift) ahead of the ECO; the ECO's routing round then stopped with DRT-1231 at a new pin on each of four reruns and was stopped, so that build has no sign-off run. Commit f380776 routes such a round again in full. That was tried on the top of the rebuilt register roots (record saloum_top_5): routed in full in the session that had met DRT-1231, the round stuck at 288 markers, and the next round met DRT-1231 again, so commit 57a6751 routes such a round in full in a new session, where the same round came to 0 markers after 11 iterations; that ECO's func round was running when this landed. The top's last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) was missed on the rebuilt partition with the earlier top register tree (385.1 ps on the global-route estimate); commit 8c4451e rebuilds the roots of the top's register tree, which put the pins at 261.5 ps on the same estimate and at 295.0 ps on the routed and extracted top before its ECO, with 94.6 ps of skew against 100 (record saloum_top_clock_roots). Four SRAM clock pins of that top read up to 68.0 ps of clock slew at TT against 60, their offset chains' last buffers standing beside the macros' far edges; the ECO stage moves such a buffer beside its pin since commit a1c0afb (record saloum_top_5).
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (stage inputs of 907b66a, record saloum_top_4) routed in detail with no marker, and its extracted layout missed setup at one endpoint (−2.1 ps) and hold at 21 (−21.3 ps in shift) ahead of the ECO; the ECO's routing round then stopped with DRT-1231 at a new pin on each of four reruns and was stopped, so that build has no sign-off run. Commit f380776 routes such a round again in full. That was tried on the top of the rebuilt register roots (record saloum_top_5): routed in full in the session that had met DRT-1231, the round stuck at 288 markers, and the next round met DRT-1231 again, so commit 57a6751 routes such a round in full in a new session, where both rounds then came to 0 markers: that ECO ended with setup and func hold met and one shift hold miss of 3.4 ps at FF before its finish stage (record saloum_top_5); no sign-off run has read it yet. The top's last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) was missed on the rebuilt partition with the earlier top register tree (385.1 ps on the global-route estimate); commit 8c4451e rebuilds the roots of the top's register tree, which put the pins at 261.5 ps on the same estimate and at 295.0 ps on the routed and extracted top before its ECO, with 94.6 ps of skew against 100 (record saloum_top_clock_roots). Four SRAM clock pins of that top read up to 68.0 ps of clock slew at TT against 60, their offset chains' last buffers standing beside the macros' far edges; the ECO stage moves such a buffer beside its pin since commit a1c0afb (record saloum_top_5).
 
 ## Targets
 
