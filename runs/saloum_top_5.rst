@@ -84,7 +84,7 @@ The func round (30 cells added, 6 resized, 67 nets to route) met DRT-1231 in its
     after  shift ss hold      15.9 ps     0 failing  u_lag_bus/own_data[3]$_DFF_P_/SI
     after  shift ff hold      -3.4 ps     1 failing  g_slice[2].u_lag_shifter/lag_offset_q[0]$_DFF_P_/SI
 
-So the ECO of 57a6751 ended with no router marker, setup and func hold met, and one shift hold miss of 3.4 ps at FF on a scan input: the func round's full route moved wires of nets that the shift round had repaired. The whole stage took about 4 hours 20 minutes with the two full routes and the runs beside it. The partition's ECO of 57a6751 gave the same byte-identical database as before (sha256 742bdba8...).
+So the ECO of 57a6751 ended with no router marker, setup and func hold met, and one shift hold miss of 3.4 ps at FF on a scan input: the func round's full route moved wires of nets that the shift round had repaired. The whole stage took about 4 hours (11:40 to 15:38 UTC) with the two full routes and the runs beside it. The partition's ECO of 57a6751 gave the same byte-identical database as before (sha256 742bdba8...).
 
 Marker pass
 -----------
