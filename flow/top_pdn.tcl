@@ -81,7 +81,11 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst 
     lappend memory_cells $master
   }
 }
-define_pdn_grid -name memories -macro -cells $memory_cells -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# the grid takes no halo: with the macro halo here, the core's M5 straps in the channels between the macros stopped
+# about 0.6 um short of the rows cut at that halo, so the outermost VDD rail of each channel had no via east of the last
+# whole strap pair and was fed along 20 um of M1 and M2 (2.28% static drop at the output buffers of the east edge
+# in that row, against 2%)
+define_pdn_grid -name memories -macro -cells $memory_cells -halo {0 0 0 0}
 lassign $m5_strap strap_width strap_spacing strap_offset
 add_pdn_stripe -grid memories -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $memory_strap_offset
 add_pdn_connect -grid memories -layers {M4 M5}
@@ -142,5 +146,71 @@ foreach name {VDD VSS} {
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# rail feed
+# every M2 rail must rise to the straps within two strap pitches of each of its points; a rail fed from further is
+# fed along its own M1 and M2 only (the channel rows beside the macros, 19.8 um, before the memories grid lost its
+# halo). The strip's rails and the partitions' own grid are included
+set limit [expr {round(2 * $strap_pitch * $dbu)}]
+set fed_badly 0
+foreach name {VDD VSS} {
+  set rails {}
+  set vias [dict create]
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict lappend vias [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        }
+      } elseif {[[$wire getTechLayer] getName] eq "M2"} {
+        lappend rails [list [expr {([$wire yMin] + [$wire yMax]) / 2}] [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+  if {![llength $rails]} {
+    error "rail feed: $name has no M2 rail"
+  }
+  set worst 0
+  set where ""
+  set over 0
+  foreach rail $rails {
+    lassign $rail y x0 x1
+    set xs {}
+    if {[dict exists $vias $y]} {
+      foreach x [dict get $vias $y] {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend xs $x
+        }
+      }
+    }
+    set xs [lsort -integer $xs]
+    if {![llength $xs]} {
+      set gap [expr {$x1 - $x0}]
+    } else {
+      set gap [expr {max([lindex $xs 0] - $x0, $x1 - [lindex $xs end])}]
+      foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+        set gap [expr {max($gap, ($b - $a) / 2)}]
+      }
+    }
+    if {$gap > $limit} {
+      incr over
+    }
+    if {$gap > $worst} {
+      set worst $gap
+      set where [format "y %.3f um, x %.3f to %.3f um" [expr {$y / double($dbu)}] [expr {$x0 / double($dbu)}] \
+        [expr {$x1 / double($dbu)}]]
+    }
+  }
+  puts [format "rail feed: %s, %d M2 rails, %d fed from further than %.1f um, worst %.3f um at %s" $name \
+    [llength $rails] $over [expr {$limit / double($dbu)}] [expr {$worst / double($dbu)}] $where]
+  incr fed_badly $over
+}
+if {$fed_badly} {
+  error "rail feed: $fed_badly rails are fed from further than [expr {$limit / double($dbu)}] um"
+}
 
 write_db $build/pdn.odb
