@@ -19,7 +19,12 @@ global_route -congestion_iterations 50 -critical_nets_percentage 0 -verbose \
 # the repaired placement is routed again in full, because the incremental router stalled in maze routing for
 # over 40 minutes on the partition's dirty nets
 estimate_parasitics -global_routing
-repair_design
+# a level may keep a share of the slew limit free for the wires that routing draws longer than estimated
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -repair_tns 100
 repair_hold $hold_margin $hold_buffer_percent
 detailed_placement

@@ -104,6 +104,9 @@ set branch_spread 50.0
 set branch_padding leaf
 
 set hold_margin 6
+# repair_design keeps this share of the slew limit free at global route and in shift, in percent: the routed top read
+# up to 380 ps of slew at SS against 320 on lag bus nets that repair on the global routes had left under the limit
+set repair_slew_margin 20
 set hold_buffer_percent 20
 
 # routing

@@ -27,6 +27,16 @@ set channel [open $report w]
 foreach corner [dict keys $corners] {
   puts $channel [format "before repair: shift hold %-3s %s ps, setup %s ps" $corner [worst min $corner] [worst max $corner]]
 }
+# slew and capacitance in shift
+# func holds scan_in and the scan enables by case analysis, and repair_design passes over the nets that a mode holds,
+# so no stage repaired the chain heads from the scan_in port buffers: the routed top read 460 ps at SS on the head
+# from scan_in[64], against 320
+# a level may keep a share of the slew limit free for the wires that routing draws longer than estimated
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin
+} else {
+  repair_design
+}
 repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 optimize_mirroring
