@@ -29,13 +29,11 @@ foreach corner [dict keys $corners] {
 }
 # slew and capacitance in shift
 # func holds scan_in and the scan enables by case analysis, and repair_design passes over the nets that a mode holds,
-# so no stage repaired the chain heads from the scan_in port buffers: the routed top read 460 ps at SS on the head
-# from scan_in[64], against 320
-# a level may keep a share of the slew limit free for the wires that routing draws longer than estimated
+# so no stage repaired the top's chain heads from the scan_in port buffers: the routed top read 460 ps at SS on the
+# head from scan_in[64], against 320. A level that keeps a slew margin (repair_slew_margin) repairs in shift too; the
+# partition sets none, and the call alone, with nothing repaired, changed its database
 if {[info exists repair_slew_margin]} {
   repair_design -slew_margin $repair_slew_margin
-} else {
-  repair_design
 }
 repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
