@@ -163,9 +163,8 @@ proc build_offsets {schedule_file report_file} {
     if {![string is double -strict $target]} {
       error "$schedule_file: group $group has no offset_ps"
     }
-    # a group at 0 is built like any other: left on the balanced tree, the top's lag bus registers (offset 0) came
-    # to 28.4 to 30.4 ps before the mean on the routed top, against 25, since the leaf padding holds a branch only
-    # within branch_spread (50 ps) of the latest register
+    # a group at 0 stays on the balanced tree
+    if {$target == 0.0} continue
     set iterms {}
     foreach pattern $patterns {
       set matched [get_cells -quiet $pattern]
