@@ -19,7 +19,9 @@ if {![info exists ::env(FLAT_MODE)]} {
     set status [catch {exec [info nameofexecutable] -no_splash -exit [info script] >@ stdout 2>@ stderr} message options]
     if {$status} {
       set code [lindex [dict get $options -errorcode] end]
-      if {$code != 1} {
+      # a mode session exits 3 on negative slack; any other failure, an unread file among them, is a run that did not
+      # happen (sta exits 1 on its own errors too, which were counted as negative slack up to commit 04059c6)
+      if {$code != 3} {
         puts "ERROR mode $entry did not run: $message"
         exit 2
       }
@@ -71,6 +73,10 @@ foreach corner {ss ff} {
 # constraints and derates
 # the SRAM views are typical only, so their arcs take another 10% on top of the OCV derate
 read_sdc $sdc
+# the SDC leaves the clocks ideal, as every stage of the flow propagates them itself after reading it; without this
+# line the check timed every clock ideal up to commit 04059c6, so the SRAMs' scheduled offsets went unseen and their
+# write data missed hold by up to 14.6 ps against a clock that the tree brings 63 ps early
+set_propagated_clock [all_clocks]
 set derate [setting DERATE 0.05]
 set memory_derate [setting MEMORY_DERATE 0.10]
 set_timing_derate -early [expr {1.0 - $derate}]
@@ -81,10 +87,48 @@ if {[llength $memories]} {
   set_timing_derate -cell_delay -early [expr {(1.0 - $derate) * (1.0 - $memory_derate)}] $memories
 }
 
+# a clock left ideal is a failed run, not a figure
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} {
+    puts "ERROR mode $mode: clock [get_property $clock full_name] is ideal"
+    exit 2
+  }
+}
+
+# internal paths
+# from register and SRAM clock pins to register and SRAM data pins. The SDC's port delays are budgets against the
+# mean clock arrival, which sign-off adds and a flat session does not know, so paths from and to the top's ports read
+# 150 ps off here (sign-off's slack check times them); the flat check is for the paths across the partition edges
+set memories_cells {}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match fakeram* [get_property $cell ref_name]]} {
+    lappend memories_cells $cell
+  }
+}
+set from_pins [all_registers -clock_pins]
+set to_pins [all_registers -data_pins]
+foreach cell $memories_cells {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      lappend from_pins $pin
+    } else {
+      lappend to_pins $pin
+    }
+  }
+}
+puts [format "mode %s: %d start pins, %d end pins, %d SRAMs" $mode [llength $from_pins] [llength $to_pins] \
+  [llength $memories_cells]]
+if {![llength $from_pins] || ![llength $to_pins]} {
+  puts "ERROR mode $mode: no register to time"
+  exit 2
+}
+
 # setup at SS and hold at FF
 set failures 0
 foreach {corner check delay} {ss setup max ff hold min} {
-  set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -from $from_pins -to $to_pins -path_delay $delay -scenes $corner \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     puts "ERROR mode $mode: no $check path at $corner"
     exit 2
@@ -99,14 +143,14 @@ foreach {corner check delay} {ss setup max ff hold min} {
   puts [format "FIGURE %s_%s_wns_ps %.1f" $mode $check $worst]
   puts [format "FIGURE %s_%s_violations %d" $mode $check $violations]
   if {$worst < 0} {
-    report_checks -path_delay $delay -scenes $corner -group_path_count 3 -format end
-    report_checks -path_delay $delay -scenes $corner
+    report_checks -from $from_pins -to $to_pins -path_delay $delay -scenes $corner -group_path_count 3 -format end
+    report_checks -from $from_pins -to $to_pins -path_delay $delay -scenes $corner
     incr failures
   }
 }
 
 if {$failures} {
   puts "FAIL flat timing in $mode"
-  exit 1
+  exit 3
 }
 puts "PASS flat timing in $mode"
