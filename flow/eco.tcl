@@ -487,6 +487,8 @@ if {$role eq "check"} {
 # The changed cells are legalized and their nets lose their wires, to be routed in detail with the other round's
 if {$role eq "repair"} {
   set mode $::env(ECO_MODE)
+  # a hold round repairs hold alone, and leaves the clock nets, the ports and setup as the rounds before left them
+  set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
   set corners {ss SS ff FF}
   read_design_db $::env(ECO_DB)
   read_timing $mode $::env(ECO_SPEF)
@@ -496,7 +498,7 @@ if {$role eq "repair"} {
 
   # fill
   # the list of fill lets the routing session put the old fill back where it still fits
-  if {$mode eq "shift"} {
+  if {$mode eq "shift" && !$hold_only} {
     set channel [open $fill_list w]
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -513,7 +515,7 @@ if {$role eq "repair"} {
   # scan_clk port buffer
   # sign-off wants a buffer at every port that switches, and scan_clk switches in shift. A port that already drives a
   # single buffer is left alone
-  if {$mode eq "shift"} {
+  if {$mode eq "shift" && !$hold_only} {
     set port_net [[$block findBTerm scan_clk] getNet]
     set loads [$port_net getITerms]
     if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -527,12 +529,12 @@ if {$role eq "repair"} {
   # clock slew
   # the partition's gated leaf of 36 accumulator registers had 64.4 ps of clock slew at TT after routing against the
   # limit of 60 (67.6 ps at SS); the first round splits every leaf over 60 ps at SS
-  if {$mode eq "shift"} {
+  if {$mode eq "shift" && !$hold_only} {
     split_slow_leaves 60.0
   }
 
   est::set_parasitics_src detailed_routing
-  if {$mode eq "func"} {
+  if {$mode eq "func" && !$hold_only} {
     # setup keeps 5 ps, since the nets that repair touches come out of detailed routing a little off this estimate
     repair_timing -setup -setup_margin 5 -repair_tns 100
   }
@@ -542,7 +544,7 @@ if {$role eq "repair"} {
   set touched [destroy_touched_wires $before]
   # overflow is left to detailed routing, whose markers decide the stage
   global_route -end_incremental -allow_congestion
-  append_report "$mode repair: [count_edits $before], $touched nets to route"
+  append_report "$mode [expr {$hold_only ? "hold " : ""}]repair: [count_edits $before], $touched nets to route"
   write_db $::env(ECO_OUT)
   exit
 }
@@ -700,8 +702,52 @@ route_round ECO_LABEL=shift ECO_DB=$build/eco_shift.odb ECO_OUT=$build/eco_shift
 session extract ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef
 session repair ECO_MODE=func ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef \
   ECO_OUT=$build/eco_repair.odb
-file delete $build/eco_drc.rpt
-route_round ECO_LABEL=func ECO_DB=$build/eco_repair.odb ECO_OUT=$build/eco.odb ECO_DRC=$build/eco_drc.rpt
+file delete $build/eco_drc.rpt $build/eco_func_drc.rpt
+route_round ECO_LABEL=func ECO_DB=$build/eco_repair.odb ECO_OUT=$build/eco_func.odb ECO_DRC=$build/eco_func_drc.rpt
+
+# hold rounds
+# a round routed in full after DRT-1231 moves every wire, and hold moved with them: on the top the shift round's worst
+# hold at FF fell from its repair's estimate to -2.6 ps once routed, and the func round's full route took the chain
+# head from scan_in[74] on to -3.4 ps, sign-off's figure. Each mode that misses hold on the routed, extracted result
+# gets one more round that repairs hold alone, shift first, and the last round's result is the stage's
+session extract ECO_DB=$build/eco_func.odb ECO_SPEF=$build/eco_func.spef
+set database $build/eco_func.odb
+set spef $build/eco_func.spef
+set drc $build/eco_func_drc.rpt
+foreach mode {shift func} {
+  foreach corner {ss ff} {
+    session check ECO_WHEN=routed ECO_MODE=$mode ECO_CORNER=$corner ECO_DB=$database ECO_SPEF=$spef
+  }
+  # the checks' report lines of hold in this mode: label, mode, corner, check, slack, ps, endpoints failing
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set failing 0
+  set found 0
+  foreach line $lines {
+    if {[regexp {^routed\s+(\S+)\s+(\S+)\s+hold\s+(\S+) ps\s+(\d+) failing} $line -> line_mode corner slack count] &&
+        $line_mode eq $mode} {
+      incr failing $count
+      incr found
+    }
+  }
+  if {$found != 2} {
+    error "the routed checks of $mode gave $found hold lines in $report, not 2"
+  }
+  if {!$failing} continue
+  session repair ECO_MODE=$mode ECO_HOLD_ONLY=1 ECO_DB=$database ECO_SPEF=$spef ECO_OUT=$build/eco_hold_$mode.odb
+  set database $build/eco_hold_${mode}_routed.odb
+  set drc $build/eco_hold_${mode}_drc.rpt
+  file delete $drc
+  route_round ECO_LABEL=${mode}_hold ECO_DB=$build/eco_hold_$mode.odb ECO_OUT=$database ECO_DRC=$drc
+  set spef $build/eco_hold_$mode.spef
+  session extract ECO_DB=$database ECO_SPEF=$spef
+}
+file copy -force $database $build/eco.odb
+file copy -force $database.status $build/eco.odb.status
+if {[file exists $drc]} {
+  file copy -force $drc $build/eco_drc.rpt
+}
 set channel [open $build/eco.odb.status]
 lassign [string trim [read $channel]] markers unrouted
 close $channel
