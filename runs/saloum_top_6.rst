@@ -1,0 +1,109 @@
+Sign-off run on the top's ECO of 57a6751, and the fixes it led to
+=================================================================
+
+This record reads the top of record saloum_top_5: stage inputs of 57a6751 up to the ECO (0 router markers), on the partition of record saloum_lane_signoff_5. Its finish, GDS and views stages were built at commit ef09e41 (``make LEVEL=saloum BUILD=build/saloum SKIP_PARTITION=1 all``, which resumed by content hash at ``finish``). On that build ran, in folders of their own:
+
+- ``signoff run signoff/saloum.toml --only size,routing,slack,power,ir,structure,placement --record``, which renewed nine figures of ``runs/signoff.csv`` (the figures ``exceptions`` and ``timed_endpoints`` come from checks outside that list and were not renewed);
+- ``signoff run signoff/saloum.toml -j 4``, the whole top run, about 2 hours;
+- the top's own checks of ``make signoff-own``, run by hand with the same arguments on that build.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL saloum (not signed off)``: 21 checks passed. Of the nine that failed, five failed only on pending rows that no longer match a miss (``nothing fails under the pending row ...: remove the row``): routing, drc, clocks and constrained, and the port-buffer, setup, output-setup and func-hold rows of electrical and slack. What is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Figure
+     - Cause
+   * - slack
+     - hold/shift/FF
+     - -3.4 ps, 1 of 25,810 endpoints: ``scan_in[74]`` into ``g_slice[2].u_lag_shifter/lag_offset_q[0]`` SI
+     - the ECO's rounds were routed in full after DRT-1231, and hold moved with the wires (below)
+   * - electrical
+     - slew at SS, func and shift
+     - 19 pins over 320 ps; 459.6 ps at ``g_slice[0].u_cov_bank/dump_data_q[6]`` SI, 379.0 ps at ``place4354/Y``; 1 pin at TT and FF
+     - the chain head from ``scan_in[64]``, a net that func holds by case analysis, so that no repair saw it; lag bus nets driven by BUFx2 placement buffers, left under 320 ps on the global routes
+   * - ir
+     - drop/VDD
+     - 2.28% (16.0 mV) at ``output7988``, (198.75, 353.16) µm, against 2%
+     - the outermost VDD rail of each channel between the SRAMs had no via east of the last whole strap pair
+   * - levels
+     - saloum_lane
+     - "no run of its own has judged this GDS"
+     - the partition's GDS is byte-identical to that of its sign-off run (sha256 52e6f0f0...), but that run was made in an earlier session; ``make signoff`` runs both levels
+   * - record
+     - exceptions, timed_endpoints
+     - 10 against 9 recorded, 53,978 against 50,856
+     - not renewed by the recording run above
+
+Passed, among others: lvs (7 of 7), drc in the 160 windows that the deck ran (only the pending row failed), clocks (13 of 14, the clock slew of the SRAM pins included, so the ECO's move of the chains' last buffers holds after routing), constrained (19 of 20, the lane clocks in shift included), power (80.7 mW), crossings, gatesim, equiv, rtl, bench and mutants (survivors 3 of 30 and 4 of 20, as before).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - clock tree, top
+     - pass
+     - core_clk 293.7 ps at the partition pins (310), spread 13.7 ps; skew 93.4 ps (100); insertion 502.4 ps (600); acq_clk 283.5 ps at the pins
+   * - clock tree, flat
+     - pass
+     - core_clk 502.4 ps, skew 93.4 ps; lane_clk0 233.0 ps from the port
+   * - scheduled arrivals, top
+     - fail
+     - the SRAM groups within 24.5 ps; group ``lag_bus`` (offset 0): 26 registers 28.4 to 30.4 ps early, against 25
+   * - SRAM setup slack
+     - pass
+     - 494.4 ps (100)
+   * - hold buffers, utilization, SLVT share
+     - pass
+     - 1.70% (10), 49.31% with channels up to 4.67 µm, 1.10% (25)
+   * - flat timing
+     - fail
+     - see below
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` read the SDC and never propagated the clocks, which the SDC leaves to each flow stage: every flat figure before commit aa65589 was timed with ideal clocks (the reports print ``clock network delay (ideal)``), including those of record saloum_top_3. On this build it gave func setup +12.6 ps and hold -14.6 ps on 911 endpoints that way, the worst on SRAM write data against an SRAM clock taken at 0 where the tree brings it 63 ps early. A mode session that could not read its files was also counted as negative slack, since sta exits 1 on its own errors.
+
+With the clocks propagated, paths from and to the top's ports read 150 ps off (func setup -161.7 ps at ``s_axis_tready``): their SDC delays are budgets against the clock's mean arrival, which sign-off adds and a flat session does not, and sign-off's slack check times them. The check now times only paths from register and SRAM clock pins to register and SRAM data pins, fails a session with an ideal clock, and exits 3 from a mode session on negative slack so that any other exit is an error. On this build it then gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+   * - func
+     - +9.8 ps
+     - -88.5 ps, 539 endpoints
+   * - shift
+     - +9014.3 ps
+     - -63.2 ps, 743 endpoints
+
+The worst func hold paths are the lane_clk to core_clk crossings into the partitions' synchronizers (``u_status/u_request_sync/stage_meta``): the partition's SDC takes them out of hold (``set_false_path -hold`` between lane_clk and core_clk) and the top's SDC, the only one that the flat session reads, does not name them. Paths inside a partition read up to -17.0 ps there (``u_crossing_timer/crossing_partial[87]`` SI at FF) where the partition alone passes hold with +5.7 ps, and acq_in into the top's acquisition stage -2.1 ps. The flat check stays failing and listed (row flat_timing); giving the flat session the partitions' crossing exceptions is not done yet.
+
+Causes and fixes
+----------------
+
+Static IR drop. The voltage map puts the 36 worst VDD nodes in one row, y = 353.16 µm, rising from 0.6877 V at x = 188 µm to 0.6840 V at the east edge, where eight output buffers stand. East of x = 179.3 µm the core's M5 straps exist only in the channels between the SRAMs, and pdngen cut them at the memories grid's halo (1.08 µm) and then about 0.6 µm short of it, so the outermost rail at each channel edge had no via to M5 and was fed along 19.8 µm of M1 and M2. A script over ``pdn.odb`` found 12 such VDD rails; with the memories grid's halo set to 0, every rail has its vias (worst distance from a rail point to its nearest via 3.6 µm for VDD and 7.3 µm for VSS). Commit 8b9a7f2 makes that change and adds the rail-feed measure to the top's pdn stage, which fails when any M2 rail point is further than two strap pitches (10.8 µm) from a via; run on the old grid the stage fails with 12 rails (worst 19.8 µm), on the new one it passes. The drop itself is measured only at the next sign-off run.
+
+Slew. The chain head from ``scan_in[64]`` is a net of shift alone: func holds scan_in by case analysis and repair_design passes over held nets, and the shift hold stage only repaired hold. The lag bus nets were under 320 ps on the global-route estimate and 330 to 380 ps routed. Commit d1c0c03 gives the top ``repair_slew_margin 20`` (percent of the limit) at global route and a repair_design run in shift at the shift hold stage; commit 04059c6 keeps the partition's stage as it was, since the call alone, with nothing repaired, changed the partition's database. The partition's worst slew at SS is 241.7 ps, under the margin.
+
+Shift hold. Timed on the shift round's routed and extracted database (``eco_shift_routed.odb``), the shift round had already left -2.6 ps at FF (-0.8 ps on the failing endpoint), where its repair had worked to 6 ps of margin on estimates; the func round's full route then took the endpoint to -3.4 ps: the reference arrival of the port moved by +3.4 ps, the capture clock by +4.5 ps and the data by +2.3 ps. Both rounds had been routed in full after DRT-1231 (record saloum_top_5), which moves every wire. Swapping the capture register from LVT to RVT gave +0.1 ps on the same database (with SLVT -8.3 ps), too thin to rely on. The ECO stage of commit 635509c times the func round's result in both modes and corners, and gives each mode that misses hold one more round that repairs hold alone (no setup repair, clock changes or port buffers) and is routed like the others; the last round's result becomes ``eco.odb``. On the partition, whose rounds route without DRT-1231, no hold round ran and the stage gave the same byte-identical database as before (sha256 742bdba8...). The hold-only repair alone, run on a copy of this top's ``eco.odb``, added 17 hold buffers with 34 nets to route and no clock edit; the routing of such a round was not run to its end here (two incremental routes on copies of this database, one net in the first and the 17 hold buffers of the old shift round in the second, each took over 20 minutes for their first iteration over the whole die and ended it with 527 and 560 markers, and were stopped in their second iteration to free the cores; the full routes of record saloum_top_5 had about 15,000 markers after their first iteration).
+
+Lag bus arrivals. The group ``lag_bus`` has offset 0, and ``flow/offsets.tcl`` leaves a group at 0 on the balanced tree, where the leaf padding holds a branch only within 50 ps of the latest register. Building the group like the others (commit 3c9a262) stopped the clock stage: with a branch on every leaf, leaves that were on time became late, climbed to their clock gates and found no earlier net; with branches only on the leaves more than 15 ps early, one leaf that hangs from an SRAM offset chain's net (``offset_block_buffer2_0_clk``) found none either. Commit d319f53 goes back to leaving the group on the tree, and the row stays open.
+
+Rebuild
+-------
+
+The top is being built again from its power grid with these commits, in a build folder of its own (``/var/cache/saloum-build-r7``, the checkout's ``build/`` link), up to detailed routing; its ECO and sign-off are for the next run. The partition is unchanged: its stages at the commit of this record give the databases of its sign-off by content.

@@ -6,37 +6,37 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed (the ECO's func round stopping with RSZ-0074, gated leaf nets named like their buffers, and those nets read without parasitics) were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` has no sign-off on this partition yet. Its build on this partition (stage inputs of 907b66a, record saloum_top_4) routed in detail with no marker, and its extracted layout missed setup at one endpoint (−2.1 ps) and hold at 21 (−21.3 ps in shift) ahead of the ECO; the ECO's routing round then stopped with DRT-1231 at a new pin on each of four reruns and was stopped, so that build has no sign-off run. Commit f380776 routes such a round again in full. That was tried on the top of the rebuilt register roots (record saloum_top_5): routed in full in the session that had met DRT-1231, the round stuck at 288 markers, and the next round met DRT-1231 again, so commit 57a6751 routes such a round in full in a new session, where both rounds then came to 0 markers: that ECO ended with setup and func hold met and one shift hold miss of 3.4 ps at FF before its finish stage (record saloum_top_5); no sign-off run has read it yet. The top's last sign-off figures are those of its build of commit 3559925 on the earlier partition (record saloum_top_3), each in `signoff/pending` with the fix that later commits carry. Its clock budget at the partition pins (310 ps) was missed on the rebuilt partition with the earlier top register tree (385.1 ps on the global-route estimate); commit 8c4451e rebuilds the roots of the top's register tree, which put the pins at 261.5 ps on the same estimate and at 295.0 ps on the routed and extracted top before its ECO, with 94.6 ps of skew against 100 (record saloum_top_clock_roots). Four SRAM clock pins of that top read up to 68.0 ps of clock slew at TT against 60, their offset chains' last buffers standing beside the macros' far edges; the ECO stage moves such a buffer beside its pin since commit a1c0afb (record saloum_top_5).
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and every own check of the partition passes on it. That build is not yet one uninterrupted `make signoff`: three flow faults that it showed were fixed while it ran, and only the stages whose inputs changed were built again, so that every stage hash equals the one that 6ae03a5 gives. The top `saloum` is not signed off. Its last sign-off run (record saloum_top_6) read its build with the stage inputs of 57a6751 up to the ECO and the finish, GDS and views of ef09e41, on the signed-off partition: 21 checks passed, LVS, DRC in the deck's windows, routing with no marker, the clocks (the SRAM clock slew included), the constraints and power among them, and the top's clock tree check passed (core_clk 293.7 ps at the partition pins against 310). Left: one shift hold miss of 3.4 ps at FF, 19 pins over the 320 ps slew limit at SS, a static VDD drop of 2.28% against 2%, the lag bus registers 30.4 ps from their scheduled offset, and flat timing. Commits 8b9a7f2 (channel rails of the power grid), d1c0c03 and 04059c6 (slew margin and repair in shift) and 635509c (hold-only ECO rounds) fix the first three at their causes; the top is being built again with them and has not yet been routed or signed off with them. The flat timing check had timed every clock ideal; corrected in commit aa65589, it shows hold misses across the hierarchy (record saloum_top_6).
 
 ## Targets
 
-Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit 6ae03a5 (record saloum_lane_signoff_5; no partition input changed up to the commit that adds this text), the top's from its build of commit 3559925 on the earlier partition of commit 754ec71 (record saloum_top_3).
+Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit 6ae03a5 (record saloum_lane_signoff_5; no partition input changed up to the commit that adds this text), the top's from its build with the stage inputs of 57a6751 and the finish of ef09e41 on that partition (record saloum_top_6), except where a row names saloum_top_3, its build of commit 3559925 on the earlier partition.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.00 GHz | built at 1.00 GHz, both levels | all runs |
-| Outline | partition at most 6,050 um2, die at most 80,000 um2 | 131.058 x 45.630 um (5,980 um2), 199.530 x 399.060 um (79,624 um2) | saloum_lane_signoff_5, saloum_top_3 |
+| Outline | partition at most 6,050 um2, die at most 80,000 um2 | 131.058 x 45.630 um (5,980 um2), 199.530 x 399.060 um (79,624 um2) | saloum_lane_signoff_5, saloum_top_6 |
 | Setup at SS, partition | no negative slack | met, +9.8 ps | saloum_lane_signoff_5 |
 | Hold, partition | no negative slack in func and shift | met in both modes at every corner, +5.7 ps | saloum_lane_signoff_5 |
 | Sample ports under pin timing | 350 ps from the lane_clk pin | met (sign-off slack passes at every corner); +294.9 ps setup at SS and +7.9 ps hold at FF on the earlier partition | saloum_lane_signoff_5, saloum_lane_signoff_4 |
-| Setup and hold, top | no negative slack in func and shift | setup -1.9 ps (5 endpoints), hold -6.5 ps at FF (23), shift hold -18.0 ps at SS | saloum_top_3 |
-| Flat timing across the hierarchy | no negative slack | func setup +12.5 ps; hold -14.6 ps in func (848) and shift (125) | saloum_top_3 |
+| Setup and hold, top | no negative slack in func and shift | setup +4.7 ps at SS; func hold met; shift hold -3.4 ps at FF (1 endpoint) | saloum_top_6 |
+| Flat timing across the hierarchy | no negative slack | func setup +9.8 ps; hold -88.5 ps in func (539 endpoints) and -63.2 ps in shift (743), led by the partitions' synchronizer inputs, whose exceptions the flat session does not read; earlier figures were timed with ideal clocks | saloum_top_6 |
 | Search time | at most 17,408 core cycles | 17,028 cycles | bench run test=workload |
-| Placed cells | about 208,000 | 258,668 (8 x 26,487 + 46,772 at the top, routed; the top's count is from its build on the earlier partition) | saloum_lane_signoff_5, saloum_top_3 |
-| Utilization, routed | 58% partition, 52% top | 56.37% partition, 50.95% top | saloum_lane_signoff_5, saloum_top_3 |
-| SLVT share | at most 25% | 6.67% partition, 1.25% top | saloum_lane_signoff_5, saloum_top_3 |
-| Hold buffers | under 8% partition, 10% top | 5.52% partition, 5.20% top | saloum_lane_signoff_5, saloum_top_3 |
+| Placed cells | about 208,000 | 258,668 (8 x 26,487 + 46,772 at the top, routed; the top's count is from its build on the earlier partition; the netlist of record saloum_top_6 holds 42,044 top cells, taps and fill not written) | saloum_lane_signoff_5, saloum_top_3 |
+| Utilization, routed | 58% partition, 52% top | 56.37% partition, 49.31% top | saloum_lane_signoff_5, saloum_top_6 |
+| SLVT share | at most 25% | 6.67% partition, 1.10% top | saloum_lane_signoff_5, saloum_top_6 |
+| Hold buffers | under 8% partition, 10% top | 5.52% partition, 1.70% top | saloum_lane_signoff_5, saloum_top_6 |
 | core_clk inside a partition | 230 ps, skew 80 ps | 205.6 ps, skew 53.3 ps | saloum_lane_signoff_5 |
-| lane_clk | 270 ps from the partition pin, 350 ps from the top port | 218.0 ps; 245.9 ps flat from the port on the earlier partition | saloum_lane_signoff_5, saloum_top_3 |
-| core_clk at the partition pins | 310 ps, spread 50 ps | 315.1 ps routed, spread 10.2 ps; on the signed-off partition 385.1 ps with the earlier tree (global-route estimate) and 295.0 ps, spread 20.6 ps, with rebuilt roots (routed, before the ECO) | saloum_top_3, saloum_top_4, saloum_top_clock_roots |
-| core_clk flat | 600 ps, skew 100 ps | 573.8 ps, skew 98.4 ps (top registers 74.3 ps) | saloum_top_3 |
-| Scheduled offsets | routed arrivals within 25 ps | partition within 19.9 ps; top within 24.5 ps but one SRAM group at 25.7 ps | saloum_lane_signoff_5, saloum_top_3 |
-| SRAM setup slack (L14) | at least 100 ps at SS | 448.2 ps | saloum_top_3 |
-| Router markers | 0 | partition 0, top 1 (M3 in the spine) | saloum_lane_signoff_5, saloum_top_3 |
-| Static IR drop | 1% partition, 2% top | 0.79% partition; top VDD within 2%, VSS 2.19% | saloum_lane_signoff_5, saloum_top_3 |
+| lane_clk | 270 ps from the partition pin, 350 ps from the top port | 218.0 ps; 233.0 ps flat from the port | saloum_lane_signoff_5, saloum_top_6 |
+| core_clk at the partition pins | 310 ps, spread 50 ps | 293.7 ps routed, spread 13.7 ps | saloum_top_6 |
+| core_clk flat | 600 ps, skew 100 ps | 502.4 ps, skew 93.4 ps | saloum_top_6 |
+| Scheduled offsets | routed arrivals within 25 ps | partition within 19.9 ps; top SRAM groups within 24.5 ps, the lag bus registers (offset 0) up to 30.4 ps early | saloum_lane_signoff_5, saloum_top_6 |
+| SRAM setup slack (L14) | at least 100 ps at SS | 494.4 ps | saloum_top_6 |
+| Router markers | 0 | partition 0, top 0 | saloum_lane_signoff_5, saloum_top_6 |
+| Static IR drop | 1% partition, 2% top | 0.79% partition; top VSS within 2%, VDD 2.28% | saloum_lane_signoff_5, saloum_top_6 |
 | Elastic-buffer drift without a flag | plus and minus 3 ns (plan review) | at least 1 ns late and 2 ns early by derivation | doc/specification.rst, Elastic buffer |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_5, CI |
-| Coverage | 90% of lines and branches | passes at both levels | saloum_lane_signoff_5, saloum_top_3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_5, saloum_top_6 |
+| Coverage | 90% of lines and branches | passes at both levels | saloum_lane_signoff_5, saloum_top_6 |
 
 ## Tools
 
@@ -71,6 +71,6 @@ The RTL was frozen at commit ec438e8. One change followed, fe1e2f1, which feeds 
 
 Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve sign-off runs and the bank-limit test, all passing), constraints of both levels and modes, the outline of both levels from the routed areas, the west port strip, the top's grid clear of the partition pin edges with a supply pin on every M7 strap, the planned clock trunks of the top, routing, GDS and views of both levels, flat timing and the flat clock tree check, the reset crossings, the SRAM slack check, scan entry from func under reset on the partition netlist, the ECO stage as a scripted make target (each repair round routed before the next, slow clock leaves split, nets named like instances renamed), and the partition: signed off with every own check passing (record saloum_lane_signoff_5).
 
-Open, each in `signoff/pending` with its figure: every top item. The top's figures in `signoff/pending` are from its build on the earlier partition (record saloum_top_3). Later commits carry a fix for each of them: the top's VSS drop (trunks moved east of the first whole strap pair), the test muxes' select slew and the 64 partition scan_in ports (flow/top_ports.tcl), the clock slew of far leaf registers and of the SRAM clock pins (leaf repeaters at the clock stage, the ECO's leaf split and its move of an SRAM chain's last buffer beside the pin), the router's iteration limit, slack and hold (the ECO stage, whose rounds are routed again in full in a new session after DRT-1231, since commit 57a6751), the lane clocks unclocked in shift (held low in the shift constraints) and the clock budget at the partition pins (rebuilt register roots, row top_clock_tree). None of these is yet confirmed on a routed top. The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. The partition's timing view carries func arcs only, so the top does not time the partitions' scan paths in shift; shift across the hierarchy is timed flat. Two views with both modes were tried: one written from the shift constraints left the top's partition inputs unconstrained in func, and one that adds the shift view's scan_clk arcs to the func view kept every func figure but made `check_setup` report 3,152 unconstrained endpoints and 8 unclocked scan_clk pins in func at the top, because the top holds scan_clk by case analysis in func. The hold repair loop now legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: a full run takes about seven hours here, longer than a working session, so it is resumed by content hash; release 1.0 waits for it.
+Open, each in `signoff/pending` with its figure: every top item, from the top's sign-off run of record saloum_top_6. The misses that run found fixed since saloum_top_3 are gone from the list: the VSS drop, the test muxes' select slew, the 64 partition scan_in ports, the clock slew of far leaf registers and of the SRAM clock pins, the router marker, setup, func hold, the lane clocks unclocked in shift and the clock budget at the partition pins. The shift hold miss, the slew of the shift chain head and the lag bus, and the VDD drop have fixes in later commits (above), not yet on a routed top. The lag bus registers' offset (row top_scheduled_arrivals) has no fix: the group is at offset 0, which the offset builder leaves on the balanced tree, and building it with branches stopped the clock stage twice. Flat timing (row flat_timing) reads only the top's SDC and so times the partitions' synchronizer inputs, which their own SDC takes out of hold. The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. The partition's timing view carries func arcs only, so the top does not time the partitions' scan paths in shift; shift across the hierarchy is timed flat. Two views with both modes were tried: one written from the shift constraints left the top's partition inputs unconstrained in func, and one that adds the shift view's scan_clk arcs to the func view kept every func figure but made `check_setup` report 3,152 unconstrained endpoints and 8 unclocked scan_clk pins in func at the top, because the top holds scan_clk by case analysis in func. The hold repair loop now legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: a full run takes about seven hours here, longer than a working session, so it is resumed by content hash; release 1.0 waits for it.
 
-Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its ECO stage was built again at commits f380776, a1c0afb and 57a6751, each of which changed the ECO script, and gave a byte-identical database each time, so every later partition stage is still the one of 6ae03a5. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's sign-off figures come from its build with `SKIP_PARTITION=1` on the partition build of 754ec71 (runs/saloum_top_3.rst); its build on the signed-off partition is in runs/saloum_top_4.rst and the rebuilt register roots in runs/saloum_top_clock_roots.rst. No stage hash was written by hand.
+Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its ECO stage was built again at commits f380776, a1c0afb and 57a6751, each of which changed the ECO script, and gave a byte-identical database each time, so every later partition stage is still the one of 6ae03a5. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's sign-off figures come from its build with `SKIP_PARTITION=1` on the signed-off partition, stage inputs of 57a6751 up to the ECO and finish, GDS and views of ef09e41 (runs/saloum_top_5.rst for the ECO, runs/saloum_top_6.rst for the sign-off run); the earlier builds are in runs/saloum_top_3.rst, runs/saloum_top_4.rst and runs/saloum_top_clock_roots.rst. The partition's shift hold, global route and ECO stages were built again at 04059c6 and 635509c, whose scripts changed: the shift hold database differs in its bytes from the copy kept of the earlier build, but the global route and ECO databases came out byte-identical, so every later partition stage is still the one of its sign-off. No stage hash was written by hand.
