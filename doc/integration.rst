@@ -564,7 +564,7 @@ A partition holds 2,330 scan flip-flops and the top 11,183, a count that the reb
 Measured figures
 ----------------
 
-The top figures come from the rebuilt top (run saloum_top_3) on the outline, strip, grid and clock trunks of the revision at RTL freeze, except where run saloum_top_2 (the first routed top) is named. The partition figures come from its signed-off build of commit 6ae03a5 (run saloum_lane_signoff_5), on which the top has not yet been built to sign-off, so the top's figures below are from its build on the earlier partition (run saloum_lane_signoff_4). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
+The top figures come from the top built on the signed-off partition with the rebuilt register roots and its ECO (run saloum_top_6, whose sign-off run failed on the items of ``signoff/pending``), except where run saloum_top_3 (the rebuilt top on the earlier partition of run saloum_lane_signoff_4) or saloum_top_2 (the first routed top) is named. The partition figures come from its signed-off build of commit 6ae03a5 (run saloum_lane_signoff_5). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -585,32 +585,32 @@ The top figures come from the rebuilt top (run saloum_top_3) on the outline, str
      - 99.3 ps on ``core_clk`` (limit 50), 49.6 ps on ``acq_clk`` (limit 40)
      - saloum_top_2
    * - top, ``core_clk`` insertion and skew at the top's registers
-     - 549.7 ps, 74.3 ps
-     - saloum_top_3
+     - 502.4 ps, 93.4 ps
+     - saloum_top_6
    * - top, ``core_clk`` and ``acq_clk`` at the partition pins
-     - up to 315.1 ps with a spread of 10.2 ps, up to 307.6 ps with a spread of 9.7 ps
-     - saloum_top_3
+     - up to 293.7 ps with a spread of 13.7 ps, up to 283.5 ps with a spread of 8.2 ps
+     - saloum_top_6
    * - top, ``lane_clkN`` at the partition pins, through the strip's clock buffer
-     - 36.3 to 36.7 ps
-     - saloum_top_3
+     - 35.7 to 35.8 ps
+     - saloum_top_6
    * - flat, insertion and skew to the registers of both levels
-     - ``core_clk`` 573.8 ps and 98.4 ps, ``acq_clk`` skew 20.6 ps, lane clocks up to 245.9 ps from the top port and 28.0 ps
-     - saloum_top_3
+     - ``core_clk`` 502.4 ps and 93.4 ps, ``acq_clk`` 413.7 ps and 43.0 ps, lane clocks up to 233.0 ps from the top port and 30.3 ps
+     - saloum_top_6
    * - partition, insertion (maximum and mean) and skew from its pins
      - ``lane_clk`` 218.0, 189.8 and 30.3 ps, ``core_clk`` 205.6, 184.0 and 53.3 ps (budget 230 ps), ``acq_clk`` 107.1, 105.0 and 5.5 ps
      - saloum_lane_signoff_5
    * - top, setup at SS and hold at FF in ``func``
-     - −1.9 ps (5 endpoints, worst into a covariance bank's write data, an estimate), −6.5 ps (23 endpoints, peak finder into the result packer)
-     - saloum_top_3
-   * - top, hold in ``shift`` at SS / TT / FF
-     - −18.0 / −13.0 / −13.5 ps, chain heads from ``scan_in``
-     - saloum_top_3
-   * - flat timing across the hierarchy
-     - ``func`` setup +12.5 ps at SS and hold −14.6 ps at FF (848 endpoints), ``shift`` hold −14.6 ps (125)
-     - saloum_top_3
+     - met at every corner: +4.7 ps setup at SS (into a covariance bank's write data, an estimate), hold met
+     - saloum_top_6
+   * - top, hold in ``shift``
+     - met at SS and TT; −3.4 ps at FF on one endpoint, the chain head from ``scan_in[74]``
+     - saloum_top_6
+   * - flat timing across the hierarchy, between register and SRAM pins
+     - ``func`` setup +9.8 ps at SS, hold −88.5 ps at FF (539 endpoints, led by the partitions' synchronizer inputs, whose hold exception is in the partition's SDC only); ``shift`` hold −63.2 ps (743). The figures of run saloum_top_3 (+12.5 ps, −14.6 ps) were timed with ideal clocks
+     - saloum_top_6
    * - top, worst SRAM path setup slack at SS beyond the derate (at least 100 ps)
-     - 448.2 ps, estimate
-     - saloum_top_3
+     - 494.4 ps, estimate
+     - saloum_top_6
    * - partition, setup at SS and hold at FF in ``func``
      - met at every corner: +9.8 ps setup at SS, +5.7 ps hold
      - saloum_lane_signoff_5
@@ -624,8 +624,8 @@ The top figures come from the rebuilt top (run saloum_top_3) on the outline, str
      - 10.66 mW (clock tree 2.00 mW, leakage 0.04 mW)
      - saloum_lane_signoff_5
    * - top, static IR drop (limit 2%)
-     - within 2% on ``VDD``, 2.19% on ``VSS`` (15.4 mV at a clock trunk repeater beside the partitions' east edge), fed at 20 M7 pin shapes per net, estimate
-     - saloum_top_3
+     - within 2% on ``VSS``, 2.28% on ``VDD`` (16.0 mV at the east edge's output buffers, in a channel row that the grid fed along 19.8 µm of rail), fed at 20 M7 pin shapes per net, estimate
+     - saloum_top_6
    * - partition, static IR drop (limit 1%)
      - 0.79% (5.6 mV), fed at 9 pin shapes per net
      - saloum_lane_signoff_5
@@ -633,17 +633,17 @@ The top figures come from the rebuilt top (run saloum_top_3) on the outline, str
      - partition 26,487 cells (3,349 µm²) in 5,980 µm², top 46,772 cells (7,449 µm²) in a die of 79,624 µm²
      - saloum_lane_signoff_5, saloum_top_3
    * - utilization (limits 58% and 52%)
-     - partition 56.37%, top 50.95%
-     - saloum_lane_signoff_5, saloum_top_3
+     - partition 56.37%, top 49.31%
+     - saloum_lane_signoff_5, saloum_top_6
    * - hold buffers (limits 8% and 10% of cell area)
-     - partition 5.52% (2,534), top 5.20% (5,310)
-     - saloum_lane_signoff_5, saloum_top_3
+     - partition 5.52% (2,534), top 1.70% (1,616)
+     - saloum_lane_signoff_5, saloum_top_6
    * - SLVT share (limit 25%)
-     - partition 6.67%, top 1.25%
-     - saloum_lane_signoff_5, saloum_top_3
+     - partition 6.67%, top 1.10%
+     - saloum_lane_signoff_5, saloum_top_6
    * - router markers
-     - partition 0, top 1 (M3 spacing in the spine)
-     - saloum_lane_signoff_5, saloum_top_3
+     - partition 0, top 0
+     - saloum_lane_signoff_5, saloum_top_6
    * - scan shift simulation
      - passes on 88 chains of up to 532 flip-flops
      - saloum_top_3
@@ -653,4 +653,4 @@ What was run
 
 The partition figures of run saloum_lane_signoff_5 come from its full sign-off run, which passed (``SIGNOFF PASS saloum_lane``), and from the project's clock tree, scheduled arrival, utilization, hold-buffer, SLVT, floorplan, scan shift and scan entry checks on the routed partition, all of which passed. The earlier partition of run saloum_lane_signoff_4, inside the top of run saloum_top_3, failed sign-off on slack (−31.6 ps setup, −10.2 ps hold) and on the missing ``scan_clk`` port buffer.
 
-The following were not run. The partition has been through ``make views`` (9 views with their manifest, at 6ae03a5); the top has not, on this partition. The top has not been routed on the signed-off partition, so none of its figures above belongs to it. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The ``shift`` mode is not modelled in the timing views.
+The top of run saloum_top_6 went through ``make views`` (9 views with their manifest, at ef09e41), a whole ``signoff run`` (failed, see ``signoff/pending``) and the project's clock tree, flat clock tree, scheduled arrival, SRAM slack, hold-buffer, utilization, SLVT and flat timing checks; the scan shift simulation was not run on it. The following were not run. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The ``shift`` mode is not modelled in the timing views.
