@@ -703,8 +703,29 @@ foreach entry $memory_clocks {
 # as far as its own latest register allows. With branch_padding leaf a branch is each net that drives registers, since
 # the leaves of one wide gate spread over 70 ps and padding the gate alone left 100 ps of skew on the estimate; with
 # gate it is a clock gate, or the plain buffer of a band
+# A scheduled group at offset 0 (constraints/TOP_skew_schedule.csv) stays on the balanced tree (flow/offsets.tcl), and
+# the routed check holds each of its registers within 25 ps of the registers' mean: the spread allowed here left the
+# lag bus leaves 24 ps early at the clock stage and 28.4 to 30.4 ps early routed. A branch that drives such a
+# register is therefore padded towards the mean of the other registers as well, as far as its latest register allows
+set zero_group_sinks [dict create]
+set channel [open constraints/${top}_skew_schedule.csv]
+foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
+  if {[string index $line 0] eq "#"} continue
+  lassign [split $line ,] group group_clock patterns target
+  if {![string is double -strict $target] || $target != 0.0} continue
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      dict set zero_group_sinks [get_full_name $cell] $group
+    }
+  }
+}
+close $channel
+puts "branches: [dict size $zero_group_sinks] registers of scheduled groups at offset 0"
+
 proc branch_arrivals {clock} {
   set branches [dict create]
+  set ::zero_group_branches [dict create]
+  set others {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
@@ -717,12 +738,18 @@ proc branch_arrivals {clock} {
     if {[dict exists $::trunk_cells [$entry getName]] && ![string match *_plain* [$entry getName]]} continue
     set arrival [get_property $pin arrival_max_rise]
     set name [$entry getName]
+    if {[dict exists $::zero_group_sinks [get_full_name [get_cells -of_objects $pin]]]} {
+      dict set ::zero_group_branches $name 1
+    } else {
+      lappend others $arrival
+    }
     if {![dict exists $branches $name]} {
       dict set branches $name [list $arrival $arrival]
     }
     lassign [dict get $branches $name] early late
     dict set branches $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
   }
+  set ::branch_mean [expr {[llength $others] ? [tcl::mathop::+ {*}$others] / [llength $others] : 0.0}]
   return $branches
 }
 
@@ -740,7 +767,11 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
     set floor [expr {[dict get $latest $clock] - $branch_spread}]
     dict for {name range} $branches {
       lassign $range early late
-      set count [expr {min(int(round(($floor - $early) / $branch_delay_estimate)), int(([dict get $latest $clock] - $late) / $branch_delay_estimate))}]
+      set goal $floor
+      if {[dict exists $::zero_group_branches $name]} {
+        set goal [expr {max($floor, $::branch_mean)}]
+      }
+      set count [expr {min(int(round(($goal - $early) / $branch_delay_estimate)), int(([dict get $latest $clock] - $late) / $branch_delay_estimate))}]
       if {$count < 1} continue
       set inst [$block findInst $name]
       set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
