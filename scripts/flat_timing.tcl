@@ -1,4 +1,4 @@
-# usage: TOP=saloum NETLISTS="top.v lane.v" MODES="func=func.sdc shift=shift.sdc" TOP_SPEF_SS=.. TOP_SPEF_FF=.. PARTITION_SPEF_SS=.. PARTITION_SPEF_FF=.. sta -exit scripts/flat_timing.tcl
+# usage: TOP=saloum NETLISTS="top.v lane.v" MODES="func=func.sdc[,more.sdc] shift=shift.sdc" TOP_SPEF_SS=.. TOP_SPEF_FF=.. PARTITION_SPEF_SS=.. PARTITION_SPEF_FF=.. sta -exit scripts/flat_timing.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -36,10 +36,18 @@ if {![info exists ::env(FLAT_MODE)]} {
   exit 0
 }
 
-lassign [split $::env(FLAT_MODE) =] mode sdc
-if {$sdc eq "" || ![file readable $sdc]} {
-  puts "ERROR mode $::env(FLAT_MODE): no readable SDC"
+# a mode names its SDC files, comma-separated, read in that order
+lassign [split $::env(FLAT_MODE) =] mode sdc_list
+set sdcs [split $sdc_list ,]
+if {![llength $sdcs]} {
+  puts "ERROR mode $::env(FLAT_MODE): no SDC"
   exit 2
+}
+foreach sdc $sdcs {
+  if {$sdc eq "" || ![file readable $sdc]} {
+    puts "ERROR mode $::env(FLAT_MODE): no readable SDC $sdc"
+    exit 2
+  }
 }
 
 # libraries, standard cells first so that times are in ps
@@ -61,18 +69,41 @@ foreach file [setting NETLISTS required] {
 }
 link_design [setting TOP required]
 
-# parasitics, one set per corner
+# parasitics
+# one set for both corners where each level has one SPEF, as the extraction rules are the same at SS and FF; read with
+# -corner in this sta, the SPEFs annotated almost no driver (229,899 unannotated on the top with its partitions) and
+# the clock trees were timed without their wires, which no check saw
 set partitions [setting PARTITION_INSTANCES "u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7"]
-foreach corner {ss ff} {
-  read_spef -corner $corner [setting TOP_SPEF_[string toupper $corner] required]
-  foreach instance $partitions {
-    read_spef -corner $corner -path $instance [setting PARTITION_SPEF_[string toupper $corner] required]
-  }
+set top_spefs [list [setting TOP_SPEF_SS required] [setting TOP_SPEF_FF required]]
+set partition_spefs [list [setting PARTITION_SPEF_SS required] [setting PARTITION_SPEF_FF required]]
+if {[lindex $top_spefs 0] ne [lindex $top_spefs 1] || [lindex $partition_spefs 0] ne [lindex $partition_spefs 1]} {
+  puts "ERROR mode $mode: a SPEF per corner is not supported; give each level one SPEF for both corners"
+  exit 2
+}
+read_spef [lindex $top_spefs 0]
+foreach instance $partitions {
+  read_spef -path $instance [lindex $partition_spefs 0]
+}
+# a sanity check of the annotation: a run in which the SPEFs reach almost no driver is a failed run. Some drivers stay
+# unannotated by construction: floating outputs, ports, and the nets across a partition's edge, which are split
+# between two SPEFs (0.6% of the top with its partitions, 3.7% of the two-block test case), so the bound is 5%
+set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "ERROR mode $mode: no parasitic annotation report"
+  exit 2
+}
+set drivers [llength [get_cells -hierarchical *]]
+puts [format "mode %s: %d drivers without parasitics, against %d cells" $mode $unannotated $drivers]
+if {$unannotated > 0.05 * $drivers} {
+  puts "ERROR mode $mode: $unannotated drivers without parasitics"
+  exit 2
 }
 
 # constraints and derates
 # the SRAM views are typical only, so their arcs take another 10% on top of the OCV derate
-read_sdc $sdc
+foreach sdc $sdcs {
+  read_sdc $sdc
+}
 # the SDC leaves the clocks ideal, as every stage of the flow propagates them itself after reading it; without this
 # line the check timed every clock ideal up to commit 04059c6, so the SRAMs' scheduled offsets went unseen and their
 # write data missed hold by up to 14.6 ps against a clock that the tree brings 63 ps early

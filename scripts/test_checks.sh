@@ -130,6 +130,11 @@ flat() {
 expect flat_good pass flat env MODES="func=$cases/two_gcd_func.sdc shift=$cases/two_gcd_shift.sdc" $STA scripts/flat_timing.tcl
 expect flat_tight fail flat env MODES="func=$cases/two_gcd_tight.sdc shift=$cases/two_gcd_shift.sdc" $STA scripts/flat_timing.tcl
 expect flat_no_sdc error flat env MODES="func=$cases/none.sdc" $STA scripts/flat_timing.tcl
+expect flat_second_sdc_missing error flat env MODES="func=$cases/two_gcd_func.sdc,$cases/none.sdc" $STA scripts/flat_timing.tcl
+# the two levels' SPEFs swapped: almost no driver is annotated
+expect flat_swapped_spef error env TOP=two_gcd NETLISTS="$cases/two_gcd.v $gcd/6_final.v" PARTITION_INSTANCES="u_lane0 u_lane1" \
+  TOP_SPEF_SS=$gcd/6_final.spef TOP_SPEF_FF=$gcd/6_final.spef PARTITION_SPEF_SS=$cases/two_gcd.spef \
+  PARTITION_SPEF_FF=$cases/two_gcd.spef MODES="func=$cases/two_gcd_func.sdc" $STA scripts/flat_timing.tcl
 
 # scan shift
 export SCAN_BUILD=$work/scan
