@@ -606,7 +606,7 @@ The top figures come from the top built on the signed-off partition with the reb
      - met at SS and TT; −3.4 ps at FF on one endpoint, the chain head from ``scan_in[74]``
      - saloum_top_6
    * - flat timing across the hierarchy, between register and SRAM pins
-     - ``func`` setup +9.8 ps at SS, hold −88.5 ps at FF (539 endpoints, led by the partitions' synchronizer inputs, whose hold exception is in the partition's SDC only); ``shift`` hold −63.2 ps (743). The figures of run saloum_top_3 (+12.5 ps, −14.6 ps) were timed with ideal clocks
+     - ``func`` setup +4.7 ps at SS, hold −7.3 ps at FF (35 partition outputs into top registers); ``shift`` hold −38.1 ps (268, the partitions' acquisition stages into the top's). The figures of run saloum_top_3 (+12.5 ps, −14.6 ps) were timed with ideal clocks and almost no parasitics
      - saloum_top_6
    * - top, worst SRAM path setup slack at SS beyond the derate (at least 100 ps)
      - 494.4 ps, estimate

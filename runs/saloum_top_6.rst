@@ -75,7 +75,9 @@ Flat timing
 
 ``scripts/flat_timing.tcl`` read the SDC and never propagated the clocks, which the SDC leaves to each flow stage: every flat figure before commit aa65589 was timed with ideal clocks (the reports print ``clock network delay (ideal)``), including those of record saloum_top_3. On this build it gave func setup +12.6 ps and hold -14.6 ps on 911 endpoints that way, the worst on SRAM write data against an SRAM clock taken at 0 where the tree brings it 63 ps early. A mode session that could not read its files was also counted as negative slack, since sta exits 1 on its own errors.
 
-With the clocks propagated, paths from and to the top's ports read 150 ps off (func setup -161.7 ps at ``s_axis_tready``): their SDC delays are budgets against the clock's mean arrival, which sign-off adds and a flat session does not, and sign-off's slack check times them. The check now times only paths from register and SRAM clock pins to register and SRAM data pins, fails a session with an ideal clock, and exits 3 from a mode session on negative slack so that any other exit is an error. On this build it then gives:
+With the clocks propagated, paths from and to the top's ports read 150 ps off (func setup -161.7 ps at ``s_axis_tready``): their SDC delays are budgets against the clock's mean arrival, which sign-off adds and a flat session does not, and sign-off's slack check times them. The check now times only paths from register and SRAM clock pins to register and SRAM data pins, fails a session with an ideal clock, and exits 3 from a mode session on negative slack so that any other exit is an error.
+
+Two more faults of the check came out on this build. The flat session reads only the top's SDC, which has no lane clock to core_clk path of its own, so the partitions' crossings into their synchronizers were timed for hold (-88.5 ps); ``constraints/saloum_flat_func.sdc`` restates the partition's crossing exceptions for each lane's clock, and the check reads it after the top's func SDC (a mode takes a comma-separated list of SDC files). And the SPEFs, read with ``-corner`` as the check did, annotated almost no driver in this sta (``report_parasitic_annotation``: 229,899 unannotated drivers, 1,574 when read without ``-corner``), so the trees were timed without their wires (121 ps of core_clk insertion at FF to a top register). The check now reads each level's one SPEF for both corners, refuses a SPEF per corner, and fails when more than 5% of the cells' drivers are unannotated (some are so by construction: floating outputs, ports and the nets across a partition's edge; 0.6% here, 3.7% in the two-block test case; with the two levels' SPEFs swapped the test case reads 803 and the check fails). On this build it then gives:
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +86,13 @@ With the clocks propagated, paths from and to the top's ports read 150 ps off (f
      - Setup at SS
      - Hold at FF
    * - func
-     - +9.8 ps
-     - -88.5 ps, 539 endpoints
+     - +4.7 ps, sign-off's figure
+     - -7.3 ps, 35 endpoints
    * - shift
-     - +9014.3 ps
-     - -63.2 ps, 743 endpoints
+     - +9014.2 ps
+     - -38.1 ps, 268 endpoints
 
-The worst func hold paths are the lane_clk to core_clk crossings into the partitions' synchronizers (``u_status/u_request_sync/stage_meta``): the partition's SDC takes them out of hold (``set_false_path -hold`` between lane_clk and core_clk) and the top's SDC, the only one that the flat session reads, does not name them. Paths inside a partition read up to -17.0 ps there (``u_crossing_timer/crossing_partial[87]`` SI at FF) where the partition alone passes hold with +5.7 ps, and acq_in into the top's acquisition stage -2.1 ps. The flat check stays failing and listed (row flat_timing); giving the flat session the partitions' crossing exceptions is not done yet.
+The func hold misses are partition outputs into the top's registers, such as ``u_lane2/u_lag_product_row/dump_data[28]`` into ``g_slice[2].u_cov_bank/dump_data_q[28]``: launched at 231.5 ps of insertion at FF inside the partition and captured at 292.2 ps at the top, which the top's repair, timing the partition from its view, saw with slack to spare. The shift misses are the partitions' acquisition stages into the top's (``u_lane4/u_acq_stage/q[63]`` into ``g_acq[4].u_acq_stage/q[63]`` D): in shift the partitions take ``scan_clk`` at their pins about 100 ps before the top's registers, and the partition views carry func arcs only, so no stage of the top repairs these paths. Both stay in the row flat_timing.
 
 Causes and fixes
 ----------------
@@ -101,9 +103,9 @@ Slew. The chain head from ``scan_in[64]`` is a net of shift alone: func holds sc
 
 Shift hold. Timed on the shift round's routed and extracted database (``eco_shift_routed.odb``), the shift round had already left -2.6 ps at FF (-0.8 ps on the failing endpoint), where its repair had worked to 6 ps of margin on estimates; the func round's full route then took the endpoint to -3.4 ps: the reference arrival of the port moved by +3.4 ps, the capture clock by +4.5 ps and the data by +2.3 ps. Both rounds had been routed in full after DRT-1231 (record saloum_top_5), which moves every wire. Swapping the capture register from LVT to RVT gave +0.1 ps on the same database (with SLVT -8.3 ps), too thin to rely on. The ECO stage of commit 635509c times the func round's result in both modes and corners, and gives each mode that misses hold one more round that repairs hold alone (no setup repair, clock changes or port buffers) and is routed like the others; the last round's result becomes ``eco.odb``. On the partition, whose rounds route without DRT-1231, no hold round ran and the stage gave the same byte-identical database as before (sha256 742bdba8...). The hold-only repair alone, run on a copy of this top's ``eco.odb``, added 17 hold buffers with 34 nets to route and no clock edit; the routing of such a round was not run to its end here (two incremental routes on copies of this database, one net in the first and the 17 hold buffers of the old shift round in the second, each took over 20 minutes for their first iteration over the whole die and ended it with 527 and 560 markers, and were stopped in their second iteration to free the cores; the full routes of record saloum_top_5 had about 15,000 markers after their first iteration).
 
-Lag bus arrivals. The group ``lag_bus`` has offset 0, and ``flow/offsets.tcl`` leaves a group at 0 on the balanced tree, where the leaf padding holds a branch only within 50 ps of the latest register. Building the group like the others (commit 3c9a262) stopped the clock stage: with a branch on every leaf, leaves that were on time became late, climbed to their clock gates and found no earlier net; with branches only on the leaves more than 15 ps early, one leaf that hangs from an SRAM offset chain's net (``offset_block_buffer2_0_clk``) found none either. Commit d319f53 goes back to leaving the group on the tree, and the row stays open.
+Lag bus arrivals. The group ``lag_bus`` has offset 0, and ``flow/offsets.tcl`` leaves a group at 0 on the balanced tree, where the leaf padding holds a branch only within 50 ps of the latest register. Building the group like the others (commit 3c9a262) stopped the clock stage: with a branch on every leaf, leaves that were on time became late, climbed to their clock gates and found no earlier net; with branches only on the leaves more than 15 ps early, one leaf that hangs from an SRAM offset chain's net (``offset_block_buffer2_0_clk``) found none either. Commit d319f53 goes back to leaving the group on the tree. Commit a344de1 works in the top's clock stage instead: a branch (a net that drives registers) that holds a register of a group at offset 0 is padded towards the mean of the other registers, not only to within 50 ps of the latest one, as far as its own latest register allows. On the same scan database the clock stage then put the 13 lag bus leaves at -8.4 to +22.5 ps from the registers' mean at SS on the placement estimate, where they had been at -24.7 to +22.5 ps, with the mean unchanged (446.5 ps) and the stage's setup at -1.4 ps as before; the routed figure is for the next sign-off run.
 
 Rebuild
 -------
 
-The top is being built again from its power grid with these commits, in a build folder of its own (``/var/cache/saloum-build-r7``, the checkout's ``build/`` link), up to detailed routing; its ECO and sign-off are for the next run. The partition is unchanged: its stages at the commit of this record give the databases of its sign-off by content.
+The top is being built again from its power grid with these commits (the clock stage from a344de1), in a build folder of its own, up to detailed routing; its ECO and sign-off are for the next run. In that build the clock stage gave setup -1.4 ps and hold +17.1 ps at SS, the shift hold stage's repair_design found 29 slew violations with the margin and inserted 33 buffers, and repair at global route found 38 and inserted 29 buffers (figures of the build from a344de1). The partition is unchanged: its stages at the commit of this record give the databases of its sign-off by content.
