@@ -26,7 +26,7 @@ CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_2
 ROUTE_THREADS := 8
 KIT_LIBS := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_*_nldm_*.lib*))
 
-.PHONY: lane-% top-% kit synth partition floorplan pdn global_place detail_place schedule schedule-file scan cts shift_hold global_route detail_route eco finish gds views abstract all image check ci-lane signoff clean
+.PHONY: lane-% top-% kit synth partition floorplan pdn global_place detail_place schedule schedule-file scan cts shift_hold global_route detail_route eco_shift eco_func eco finish gds views abstract all image check ci-lane signoff clean
 
 lane-%:
 	$(MAKE) LEVEL=saloum_lane BUILD=build/saloum_lane $*
@@ -97,8 +97,17 @@ detail_route: global_route
 
 # repair of both modes on the extracted routed database, in which only the changed cells are legalized and only the
 # touched nets are routed again. The stage fails on any router marker.
-eco: detail_route
-	$(call stage,eco.odb,$(BUILD)/detail_route.odb flow/eco.tcl $(SETTINGS) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PARTITION_LIBS),THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl)
+# in three parts, each a stage, so that a routed round survives a stop: the shift round, the func round, and the hold
+# rounds with the timing after
+ECO_INPUTS = flow/eco.tcl $(SETTINGS) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PARTITION_LIBS)
+eco_shift: detail_route
+	$(call stage,eco_shift_routed.odb,$(BUILD)/detail_route.odb $(ECO_INPUTS),ECO_PART=shift THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl)
+
+eco_func: eco_shift
+	$(call stage,eco_func.odb,$(BUILD)/eco_shift_routed.odb $(ECO_INPUTS),ECO_PART=func THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl)
+
+eco: eco_func
+	$(call stage,eco.odb,$(BUILD)/eco_func.odb $(ECO_INPUTS),ECO_PART=final THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,final.odb,$(BUILD)/eco.odb flow/finish.tcl $(SETTINGS) $(SDC) $(PARTITION_LIBS),$(OPENROAD) flow/finish.tcl)

@@ -7,7 +7,14 @@ set threads $::env(THREADS)
 set_thread_count $threads
 
 set script [info script]
-set report $build/eco_report.txt
+# parts: make runs the stage as three parts, each a stage of its own, so that a routed round survives a stop: shift
+# (the timing before and the shift round), func (the func round) and final (the hold rounds and the timing after). A
+# run without ECO_PART runs all three. Each part keeps its own report, and the final part joins them in eco_report.txt
+set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "all"}]
+if {$part ni {all shift func final}} {
+  error "ECO_PART is $part, not shift, func or final"
+}
+set report [expr {$part eq "all" ? "$build/eco_report.txt" : "$build/eco_${part}_report.txt"}]
 set fill_list $build/eco_fill.txt
 set role [expr {[info exists ::env(ECO_ROLE)] ? $::env(ECO_ROLE) : "main"}]
 
@@ -680,30 +687,48 @@ if {$role eq "route_clean"} {
   exit
 }
 
-# before
-file delete $report $build/eco_paths.txt
-session names ECO_DB=$build/detail_route.odb ECO_OUT=$build/eco_input.odb
-session extract ECO_DB=$build/eco_input.odb ECO_SPEF=$build/eco_before.spef
-foreach mode {func shift} {
-  foreach corner {ss ff} {
-    session check ECO_WHEN=before ECO_MODE=$mode ECO_CORNER=$corner ECO_DB=$build/eco_input.odb \
-      ECO_SPEF=$build/eco_before.spef
-  }
+proc part_is {name} {
+  return [expr {$::part eq "all" || $::part eq $name}]
 }
 
-# repair
-# shift goes first, because its hold buffers sit on scan paths that func times with ample slack, and func's setup
-# repair then sees them. Each round is routed in detail before the next is timed: the func round, timed on the shift
-# round's unrouted nets, stopped with RSZ-0074 when repair built a tree from their partial global routes
-session repair ECO_MODE=shift ECO_DB=$build/eco_input.odb ECO_SPEF=$build/eco_before.spef \
-  ECO_OUT=$build/eco_shift.odb
-route_round ECO_LABEL=shift ECO_DB=$build/eco_shift.odb ECO_OUT=$build/eco_shift_routed.odb \
-  ECO_DRC=$build/eco_shift_drc.rpt
-session extract ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef
-session repair ECO_MODE=func ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef \
-  ECO_OUT=$build/eco_repair.odb
-file delete $build/eco_drc.rpt $build/eco_func_drc.rpt
-route_round ECO_LABEL=func ECO_DB=$build/eco_repair.odb ECO_OUT=$build/eco_func.odb ECO_DRC=$build/eco_func_drc.rpt
+# before
+if {[part_is shift]} {
+  file delete $report
+  session names ECO_DB=$build/detail_route.odb ECO_OUT=$build/eco_input.odb
+  session extract ECO_DB=$build/eco_input.odb ECO_SPEF=$build/eco_before.spef
+  foreach mode {func shift} {
+    foreach corner {ss ff} {
+      session check ECO_WHEN=before ECO_MODE=$mode ECO_CORNER=$corner ECO_DB=$build/eco_input.odb \
+        ECO_SPEF=$build/eco_before.spef
+    }
+  }
+
+  # repair
+  # shift goes first, because its hold buffers sit on scan paths that func times with ample slack, and func's setup
+  # repair then sees them. Each round is routed in detail before the next is timed: the func round, timed on the shift
+  # round's unrouted nets, stopped with RSZ-0074 when repair built a tree from their partial global routes
+  session repair ECO_MODE=shift ECO_DB=$build/eco_input.odb ECO_SPEF=$build/eco_before.spef \
+    ECO_OUT=$build/eco_shift.odb
+  route_round ECO_LABEL=shift ECO_DB=$build/eco_shift.odb ECO_OUT=$build/eco_shift_routed.odb \
+    ECO_DRC=$build/eco_shift_drc.rpt
+}
+if {[part_is func]} {
+  if {$part ne "all"} {
+    file delete $report
+  }
+  session extract ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef
+  session repair ECO_MODE=func ECO_DB=$build/eco_shift_routed.odb ECO_SPEF=$build/eco_shift.spef \
+    ECO_OUT=$build/eco_repair.odb
+  file delete $build/eco_drc.rpt $build/eco_func_drc.rpt
+  route_round ECO_LABEL=func ECO_DB=$build/eco_repair.odb ECO_OUT=$build/eco_func.odb ECO_DRC=$build/eco_func_drc.rpt
+}
+if {![part_is final]} {
+  exit
+}
+if {$part ne "all"} {
+  file delete $report
+}
+file delete $build/eco_paths.txt
 
 # hold rounds
 # a round routed in full after DRT-1231 moves every wire, and hold moved with them: on the top the shift round's worst
@@ -761,7 +786,16 @@ foreach mode {func shift} {
       ECO_SPEF=$build/eco_after.spef
   }
 }
-set channel [open $report]
+if {$part ne "all"} {
+  set joined [open $build/eco_report.txt w]
+  foreach name {shift func final} {
+    set channel [open $build/eco_${name}_report.txt]
+    puts -nonewline $joined [read $channel]
+    close $channel
+  }
+  close $joined
+}
+set channel [open $build/eco_report.txt]
 puts [read $channel]
 close $channel
 # an unrouted net always stops the stage; markers stop it unless the level gives its router an iteration limit, as

@@ -108,4 +108,4 @@ Lag bus arrivals. The group ``lag_bus`` has offset 0, and ``flow/offsets.tcl`` l
 Rebuild
 -------
 
-The top is being built again from its power grid with these commits (the clock stage from a344de1), in a build folder of its own, up to detailed routing; its ECO and sign-off are for the next run. In that build the clock stage gave setup -1.4 ps and hold +17.1 ps at SS, the shift hold stage's repair_design found 29 slew violations with the margin and inserted 33 buffers, and repair at global route found 38 and inserted 29 buffers (figures of the build from a344de1). The partition is unchanged: its stages at the commit of this record give the databases of its sign-off by content.
+The top was built again from its power grid with these commits (the clock stage from a344de1), in a build folder of its own, up to detailed routing: the router came to 0 markers after its iterations (15,493, 1,651, 958, 23, 4, 3, 3, 2, ..., 0), 486,600 µm of wire, in 60 minutes on 14 threads beside other runs. The global route's timing before it: setup -5.9 ps at SS (total -102.0 ps), hold -0.1 ps at FF. Its ECO, which now runs as three stages (``eco_shift``, ``eco_func``, ``eco``) so that a routed round survives a stop, was started after this record; the partition's ECO in three stages gave the same byte-identical database (sha256 742bdba8...). In that build the clock stage gave setup -1.4 ps and hold +17.1 ps at SS, the shift hold stage's repair_design found 29 slew violations with the margin and inserted 33 buffers, and repair at global route found 38 and inserted 29 buffers (figures of the build from a344de1). The partition is unchanged: its stages at the commit of this record give the databases of its sign-off by content.

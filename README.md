@@ -48,7 +48,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only `
 |---|---|
 | `.ci/run` | The continuous-integration test: lock, design, bench, mutant and coverage checks, the size test, the reset x-check, the schedule solver test, the partition through global placement, early constraint checks of both levels |
 | `make lane-all`, `make top-all` | A level from synthesis to GDS and views, databases in `build/LEVEL/`; the top builds the routed partition first unless `SKIP_PARTITION=1` |
-| `make lane-eco`, `make top-eco` | The ECO stage on the routed database (repair in both modes, changed cells legalized, touched nets rerouted), which `finish` reads |
+| `make lane-eco`, `make top-eco` | The ECO stage on the routed database (repair in both modes, changed cells legalized, touched nets rerouted, a hold-only round for a mode that still misses hold), which `finish` reads; it runs as three stages, `eco_shift`, `eco_func` and `eco`, so that a routed round survives a stop |
 | `make lane-views`, `make top-views` | The hand-off views in `build/LEVEL/views/` with `manifest.csv` (stage, sha256, commit of each file) ; the partition's also writes `clock_lag.tcl` (`scripts/write_clock_lag.sh`), its mean register insertion, which the top's clock stage balances to |
 | `scripts/schedule_table.py SCHEDULE ARRIVALS_LOG --update doc/integration.rst --marker NAME` | Writes a skew-schedule table of the integration notes from the schedule and the arrival check |
 | `make lane-schedule-file`, `make top-schedule-file` | The skew schedule from the placed level, written to `constraints/LEVEL_skew_schedule.csv`, which the clock-tree stage builds |
