@@ -99,7 +99,7 @@ Causes and fixes
 
 Static IR drop. The voltage map puts the 36 worst VDD nodes in one row, y = 353.16 µm, rising from 0.6877 V at x = 188 µm to 0.6840 V at the east edge, where eight output buffers stand. East of x = 179.3 µm the core's M5 straps exist only in the channels between the SRAMs, and pdngen cut them at the memories grid's halo (1.08 µm) and then about 0.6 µm short of it, so the outermost rail at each channel edge had no via to M5 and was fed along 19.8 µm of M1 and M2. A script over ``pdn.odb`` found 12 such VDD rails; with the memories grid's halo set to 0, every rail has its vias (worst distance from a rail point to its nearest via 3.6 µm for VDD and 7.3 µm for VSS). Commit 8b9a7f2 makes that change and adds the rail-feed measure to the top's pdn stage, which fails when any M2 rail point is further than two strap pitches (10.8 µm) from a via; run on the old grid the stage fails with 12 rails (worst 19.8 µm), on the new one it passes. The drop itself is measured only at the next sign-off run.
 
-Slew. The chain head from ``scan_in[64]`` is a net of shift alone: func holds scan_in by case analysis and repair_design passes over held nets, and the shift hold stage only repaired hold. The lag bus nets were under 320 ps on the global-route estimate and 330 to 380 ps routed. Commit d1c0c03 gives the top ``repair_slew_margin 20`` (percent of the limit) at global route and a repair_design run in shift at the shift hold stage; commit 04059c6 keeps the partition's stage as it was, since the call alone, with nothing repaired, changed the partition's database. The partition's worst slew at SS is 241.7 ps, under the margin.
+Slew. The chain head from ``scan_in[64]`` is a net of shift alone: func holds scan_in by case analysis and repair_design passes over held nets, and the shift hold stage only repaired hold. The lag bus nets were under 320 ps on the global-route estimate and 330 to 380 ps routed. Commit d1c0c03 gives the top ``repair_slew_margin 20`` (percent of the limit) at global route and a repair_design run in shift at the shift hold stage; commit 04059c6 keeps the partition's stage as it was. That commit, and the comment it left in ``flow/shift_hold.tcl``, say that the call alone changed the partition's database; that is not so: built again without the call, the partition's shift hold database came out the same as with it (sha256 5a8ae7a3...), and both differ from the copy kept of the earlier build (b9a9bd60...), while the partition's global route database built from either is byte-identical to that of its sign-off. The comment is to be corrected when that script next changes, since editing it now would rebuild the top from its shift hold stage. The partition's worst slew at SS is 241.7 ps, under the margin.
 
 Shift hold. Timed on the shift round's routed and extracted database (``eco_shift_routed.odb``), the shift round had already left -2.6 ps at FF (-0.8 ps on the failing endpoint), where its repair had worked to 6 ps of margin on estimates; the func round's full route then took the endpoint to -3.4 ps: the reference arrival of the port moved by +3.4 ps, the capture clock by +4.5 ps and the data by +2.3 ps. Both rounds had been routed in full after DRT-1231 (record saloum_top_5), which moves every wire. Swapping the capture register from LVT to RVT gave +0.1 ps on the same database (with SLVT -8.3 ps), too thin to rely on. The ECO stage of commit 635509c times the func round's result in both modes and corners, and gives each mode that misses hold one more round that repairs hold alone (no setup repair, clock changes or port buffers) and is routed like the others; the last round's result becomes ``eco.odb``. On the partition, whose rounds route without DRT-1231, no hold round ran and the stage gave the same byte-identical database as before (sha256 742bdba8...). The hold-only repair alone, run on a copy of this top's ``eco.odb``, added 17 hold buffers with 34 nets to route and no clock edit; the routing of such a round was not run to its end here (two incremental routes on copies of this database, one net in the first and the 17 hold buffers of the old shift round in the second, each took over 20 minutes for their first iteration over the whole die and ended it with 527 and 560 markers, and were stopped in their second iteration to free the cores; the full routes of record saloum_top_5 had about 15,000 markers after their first iteration).
 
