@@ -17,6 +17,8 @@ PREFIX := $(if $(filter saloum,$(LEVEL)),top,lane)
 PARTITION_VIEWS := $(if $(filter saloum,$(LEVEL)),$(addprefix build/saloum_lane/saloum_lane,.lef _ss.lib _ff.lib))
 PARTITION_LEF := $(filter %.lef,$(PARTITION_VIEWS))
 PARTITION_LIBS := $(filter %.lib,$(PARTITION_VIEWS))
+# the ECO times the partitions on their views of its session's mode, with each corner's min view for the early paths
+PARTITION_ECO_LIBS := $(if $(filter saloum,$(LEVEL)),$(foreach view,_ss _ff _shift_ss _shift_ff,build/saloum_lane/saloum_lane$(view).lib build/saloum_lane/saloum_lane$(view)_min.lib))
 PARTITION_GDS := $(if $(filter saloum,$(LEVEL)),build/saloum_lane/final.gds)
 # the mean clock insertion of the routed partition's registers, to which the top's clock stage balances its own
 PARTITION_LAG := $(if $(filter saloum,$(LEVEL)),build/saloum_lane/clock_lag.tcl)
@@ -99,7 +101,7 @@ detail_route: global_route
 # touched nets are routed again. The stage fails on any router marker.
 # in three parts, each a stage, so that a routed round survives a stop: the shift round, the func round, and the hold
 # rounds with the timing after
-ECO_INPUTS = flow/eco.tcl $(SETTINGS) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PARTITION_LIBS)
+ECO_INPUTS = flow/eco.tcl $(SETTINGS) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PARTITION_LIBS) $(PARTITION_ECO_LIBS)
 eco_shift: detail_route
 	$(call stage,eco_shift_routed.odb,$(BUILD)/detail_route.odb $(ECO_INPUTS),ECO_PART=shift THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl)
 
@@ -116,10 +118,15 @@ gds: finish
 	$(call stage,final.gds,$(BUILD)/final.def flow/gds.py $(PARTITION_GDS),klayout -zz -r flow/gds.py -rd top=$(LEVEL) -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds -rd lefs="$(LEFS)" -rd streams="$(CELL_GDS) $(PARTITION_GDS)" -rd black_boxes="fakeram.*")
 
 # hand-off views of the level in $(BUILD)/views, with manifest.csv
+# each corner and mode a session (flow/views.tcl), each with its min view (scripts/min_view.py)
+VIEW_INPUTS = $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl scripts/min_view.py $(SETTINGS)
 views: finish gds
-	$(call stage,$(LEVEL)_ss.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=ss $(OPENROAD) flow/views.tcl)
-	$(call stage,$(LEVEL)_ff.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=ff $(OPENROAD) flow/views.tcl)
-	$(call stage,$(LEVEL)_tt.lib,$(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SETTINGS) $(SDC),CORNER=tt $(OPENROAD) flow/views.tcl)
+	$(call stage,$(LEVEL)_ss.lib,$(VIEW_INPUTS) $(SDC),CORNER=ss MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,$(LEVEL)_ff.lib,$(VIEW_INPUTS) $(SDC),CORNER=ff MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,$(LEVEL)_tt.lib,$(VIEW_INPUTS) $(SDC),CORNER=tt MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,$(LEVEL)_shift_ss.lib,$(VIEW_INPUTS) constraints/$(LEVEL)_shift.sdc,CORNER=ss MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,$(LEVEL)_shift_ff.lib,$(VIEW_INPUTS) constraints/$(LEVEL)_shift.sdc,CORNER=ff MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,$(LEVEL)_shift_tt.lib,$(VIEW_INPUTS) constraints/$(LEVEL)_shift.sdc,CORNER=tt MODE=shift $(OPENROAD) flow/views.tcl)
 	python3 scripts/write_views.py $(BUILD) $(LEVEL)
 	$(if $(filter saloum_lane,$(LEVEL)),$(call stage,clock_lag.tcl,$(BUILD)/final.odb $(BUILD)/final.spef scripts/check_clock_tree.tcl scripts/write_clock_lag.sh $(SDC) constraints/saloum_lane_skew_schedule.csv,scripts/write_clock_lag.sh $(BUILD)))
 

@@ -60,6 +60,15 @@ def main():
         (f"{level}_ss.lib", build / f"{level}_ss.lib", "views ss"),
         (f"{level}_tt.lib", build / f"{level}_tt.lib", "views tt"),
         (f"{level}_ff.lib", build / f"{level}_ff.lib", "views ff"),
+    ]
+    # the shift views and each view's min view (flow/views.tcl, scripts/min_view.py)
+    for corner in ("ss", "tt", "ff"):
+        for mode in ("", "shift_"):
+            stage = f"views {mode.replace('_', ' ')}{corner}"
+            if mode:
+                views.append((f"{level}_{mode}{corner}.lib", build / f"{level}_{mode}{corner}.lib", stage))
+            views.append((f"{level}_{mode}{corner}_min.lib", build / f"{level}_{mode}{corner}_min.lib", stage))
+    views += [
         (f"{level}.v", build / "final.v", "finish"),
         (f"{level}.spef", build / "final.spef", "finish"),
     ]
