@@ -18,6 +18,38 @@ set report [expr {$part eq "all" ? "$build/eco_report.txt" : "$build/eco_${part}
 set fill_list $build/eco_fill.txt
 set role [expr {[info exists ::env(ECO_ROLE)] ? $::env(ECO_ROLE) : "main"}]
 
+# partition views
+# the partition's views are written a mode and a corner a session (flow/views.tcl). A session that times shift reads
+# the shift views, whose arcs start at the partition's scan_clk pin: the func views carry func arcs only, so that the
+# top's repair saw no path from a partition into its own registers in shift (on the shift views the routed top of
+# commit 65542f6 missed shift hold on 442 of them by up to 53.8 ps at FF). Every timing session also reads each
+# corner's min view for the early paths, since write_timing_model gives each arc the latest arrival: flat timing missed
+# hold by 7.3 ps in func on partition outputs that the func view showed with 6.4 ps of slack, and the min view -3.3 ps
+proc use_partition_views {mode} {
+  global partition_lib partition_min_lib
+  if {![info exists partition_lib]} return
+  set views [dict create]
+  set min_views [dict create]
+  dict for {corner file} $partition_lib {
+    if {![regexp {^(.*)_([a-z]+)\.lib$} $file -> stem suffix]} {
+      error "partition view $file is not named LEVEL_CORNER.lib"
+    }
+    set name [expr {$mode eq "func" ? "${stem}_$suffix" : "${stem}_${mode}_$suffix"}]
+    dict set views $corner $name.lib
+    dict set min_views $corner ${name}_min.lib
+  }
+  set partition_lib $views
+  set partition_min_lib $min_views
+}
+
+proc read_partition_min_views {} {
+  global partition_min_lib corners
+  if {![info exists partition_min_lib]} return
+  foreach corner [dict keys $corners] {
+    read_liberty -corner $corner -min [dict get $partition_min_lib $corner]
+  }
+}
+
 # sessions
 # one mode a session: set_mode does not switch back once a second mode exists, and read_spef on a second mode's scene
 # crashed the delay calculator. Extraction rewrites the routed wires in memory and broke detailed routing in the same
@@ -480,7 +512,9 @@ if {$role eq "extract"} {
 if {$role eq "check"} {
   set corner $::env(ECO_CORNER)
   set corners [dict create $corner [string toupper $corner]]
+  use_partition_views $::env(ECO_MODE)
   read_design_db $::env(ECO_DB)
+  read_partition_min_views
   read_timing $::env(ECO_MODE) $::env(ECO_SPEF)
   report_worst $::env(ECO_WHEN) $::env(ECO_MODE)
   if {$::env(ECO_WHEN) eq "after"} {
@@ -497,7 +531,9 @@ if {$role eq "repair"} {
   # a hold round repairs hold alone, and leaves the clock nets, the ports and setup as the rounds before left them
   set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
   set corners {ss SS ff FF}
+  use_partition_views $mode
   read_design_db $::env(ECO_DB)
+  read_partition_min_views
   read_timing $mode $::env(ECO_SPEF)
   set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
   set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
