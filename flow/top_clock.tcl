@@ -836,3 +836,89 @@ foreach clock $clock_trunks {
     move_loads [list $input] $net
   }
 }
+
+# partitions' scan_clk trunk
+# in shift the partitions' registers run on their scan_clk pins through the partitions' own test muxes, and the top's
+# registers on the trunks behind the top's test muxes. Fed from the scan_clk port buffer over one net, the scan_clk
+# pins took the clock 14 to 110 ps before the partitions' core_clk pins at SS (routed top of commit 65542f6) and the
+# top's shift timing on the partitions' shift views missed hold on 701 partition outputs into the top's registers by up
+# to 155.8 ps at SS. The scan_clk pins therefore get a twin of the core_clk partition trunk: a copy of each of its cells
+# beside it, delay buffers included, with the same loads, behind a copy of the test mux's shift path (its AND2 and AO21
+# gates, each with every input on the one net, so that each passes scan_clk as a buffer does). Each partition's
+# scan_clk pin then takes the clock as its core_clk pin does in shift, at every corner, and the partitions keep with
+# the top's registers in shift the relation that func closes
+proc twin_name {name} {
+  return [string map {core_clk_partition scan_clk_partition} $name]
+}
+proc twin_gate {name master_name input_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      $iterm connect $input_net
+    }
+  }
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  # dont_touch as the sized test mux gates are, so that no repair takes the copy apart
+  $inst setDoNotTouch 1
+  return $output
+}
+proc twin_trunk {net twin_net} {
+  global partition
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq $partition} {
+      if {[[$iterm getMTerm] getName] ne "core_clk"} continue
+      move_loads [list [$inst findITerm scan_clk]] $twin_net
+      incr ::scan_twin_pins
+      continue
+    }
+    if {![string match core_clk_partition_* $name]} continue
+    lassign [[$inst findITerm Y] getAvgXY] -> x y
+    set box [$inst getBBox]
+    set output [trunk_buffer [twin_name $name] [[$inst getMaster] getName] $twin_net \
+      [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    incr ::scan_twin_cells
+    twin_trunk [[$inst findITerm Y] getNet] $output
+  }
+}
+set core_mux_or [$block findInst u_core_mux/_4_]
+set core_mux_and [$block findInst u_core_mux/_3_]
+if {$core_mux_or eq "NULL" || $core_mux_and eq "NULL"} {
+  error "the core_clk test mux has no gates u_core_mux/_3_ and u_core_mux/_4_ to copy"
+}
+# the net that feeds the partitions' scan_clk pins, which the mux's AND gate takes with test_mode
+set scan_net [[[lindex $partitions 0] findITerm scan_clk] getNet]
+foreach inst $partitions {
+  if {[[[$inst findITerm scan_clk] getNet] getName] ne [$scan_net getName]} {
+    error "[$inst getName]/scan_clk is not on [$scan_net getName] with the other partitions' scan_clk pins"
+  }
+}
+if {[lsearch -exact [lmap pin {A B} {[[$core_mux_and findITerm $pin] getNet] getName}] [$scan_net getName]] < 0} {
+  error "u_core_mux/_3_ does not take [$scan_net getName], the partitions' scan_clk net"
+}
+if {[[[$core_mux_or findITerm B] getNet] getName] ne [[[$core_mux_and findITerm Y] getNet] getName]} {
+  error "u_core_mux/_4_ does not take u_core_mux/_3_ on its B input"
+}
+lassign [$core_mux_and getLocation] x y
+set twin_and [twin_gate scan_clk_partition_mux_and [[$core_mux_and getMaster] getName] $scan_net $x $y]
+lassign [$core_mux_or getLocation] x y
+set twin_root [twin_gate scan_clk_partition_mux_or [[$core_mux_or getMaster] getName] $twin_and $x $y]
+set scan_twin_cells 0
+set scan_twin_pins 0
+twin_trunk [[$core_mux_or findITerm Y] getNet] $twin_root
+if {$scan_twin_pins != [llength $partitions]} {
+  error "the scan_clk twin trunk reached $scan_twin_pins partition scan_clk pins, not [llength $partitions]"
+}
+set scan_loads [lsort -unique [lmap iterm [input_loads $scan_net] {[$iterm getInst] getName}]]
+if {[llength $scan_loads] != 3} {
+  error "[$scan_net getName] keeps the loads [join $scan_loads {, }], not the two test muxes and the twin"
+}
+puts "scan_clk twin trunk: $scan_twin_cells trunk cells and 2 mux gates, $scan_twin_pins partition scan_clk pins"
