@@ -840,9 +840,9 @@ foreach clock $clock_trunks {
 # partitions' scan_clk trunk
 # in shift the partitions' registers run on their scan_clk pins through the partitions' own test muxes, and the top's
 # registers on the trunks behind the top's test muxes. Fed from the scan_clk port buffer over one net, the scan_clk
-# pins took the clock 14 to 110 ps before the partitions' core_clk pins at SS (routed top of commit 65542f6) and the
-# top's shift timing on the partitions' shift views missed hold on 701 partition outputs into the top's registers by up
-# to 155.8 ps at SS. The scan_clk pins therefore get a twin of the core_clk partition trunk: a copy of each of its cells
+# pins took the clock 14 to 110 ps before the partitions' core_clk pins at SS (routed top of commit 65542f6), and timed
+# on the partitions' shift views, that top missed shift hold on 623 partition outputs into its registers by up to
+# 103.7 ps at SS (442, 53.8 ps at FF). The scan_clk pins therefore get a twin of the core_clk partition trunk: a copy of each of its cells
 # beside it, delay buffers included, with the same loads, behind a copy of the test mux's shift path (its AND2 and AO21
 # gates, each with every input on the one net, so that each passes scan_clk as a buffer does). Each partition's
 # scan_clk pin then takes the clock as its core_clk pin does in shift, at every corner, and the partitions keep with
