@@ -25,8 +25,14 @@ Hand-off views
      - Abstract with the outline, the signal pins, the supply pins (M6 in the partition, M7 at the top) and an obstruction over each layer that the level uses.
      - ``views ss``
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written from the routed layout and its SPEF under the ``func`` constraints.
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written from the routed layout and its SPEF under the ``func`` constraints, one corner a session.
      - ``views ss``, ``views tt``, ``views ff``
+   * - ``LEVEL_shift_ss.lib``, ``LEVEL_shift_tt.lib``, ``LEVEL_shift_ff.lib``
+     - The same under the ``shift`` constraints: every arc starts at the ``scan_clk`` pin.
+     - ``views shift ss``, ``views shift tt``, ``views shift ff``
+   * - ``LEVEL_*_min.lib``
+     - The min (early) model of each of the six above, for ``read_liberty -min``: each clock-to-output arc from the earliest path instead of the latest (see below).
+     - the stage of its model
    * - ``LEVEL.v``
      - The routed netlist without fill, decap and tap cells. The top netlist instantiates ``saloum_lane``, whose netlist is the partition view.
      - ``finish``
@@ -42,7 +48,9 @@ Hand-off views
 
 The folder is written beside the old one and swapped in only when all files have been copied, and ``make`` stops when a view is missing or empty.
 
-The timing models carry the arcs of the ``func`` mode only. A model that also carried the ``scan_clk`` arcs left the partitions' ``scan_clk`` pins unclocked at the top in ``func`` (3,152 partition inputs unconstrained at the top's global placement), so it was withdrawn. The ``shift`` mode is therefore timed flat, from the netlists and SPEF of both levels, and the chip must time scan shift through the block in the same way. The models leave out the port driving cell that the constraints assume, so the driver of the chip counts in its own timing.
+Each model carries the arcs of one mode. A single model with the arcs of both modes left the partitions' ``scan_clk`` pins unclocked at the top in ``func`` (3,152 partition inputs unconstrained at the top's global placement), so a session that times ``shift`` reads the ``shift`` models and one that times ``func`` the ``func`` models; the top's ECO stage does so, and the stages before it time the partitions on the ``func`` models alone. The models leave out the port driving cell that the constraints assume, so the driver of the chip counts in its own timing.
+
+``write_timing_model`` gives each clock-to-output arc the latest arrival of its paths, and a reader that takes that arc for hold as well times the block's outputs late: on the partition at FF, ``dump_data[28]`` arrives 151.1 ps after its clock pin on the earliest path and 161.3 ps on the latest, and the top read 6.4 ps of hold slack on it where flat timing gave -7.3 ps. Each min model takes every clock-to-output delay from the earliest path (``scripts/min_view.py``, from the earliest and latest arrival at each port, timed without derates as the model is); with it the top reads -3.3 ps on that path. Of the 4 ps left against flat timing, flat timing has the partition's clock reach that register 7.7 ps sooner after the pin than the partition's own timing, from which the model is written (with an ideal clock edge at the pin); the rest was not traced. Input setup and hold checks keep the model's worst margins. Read a min model with ``read_liberty -min`` beside its model at the same corner.
 
 No port of the top reaches an SRAM without a register in between, so the arcs of the top's models do not rest on the SRAM view. The internal figures of the top that involve an SRAM path do, and they are estimates (section Measured figures).
 

@@ -1,4 +1,4 @@
-# usage: TOP=saloum NETLISTS="top.v lane.v" MODES="func=func.sdc[,more.sdc] shift=shift.sdc" TOP_SPEF_SS=.. TOP_SPEF_FF=.. PARTITION_SPEF_SS=.. PARTITION_SPEF_FF=.. sta -exit scripts/flat_timing.tcl
+# usage: KIT=build/saloum/kit TOP=saloum NETLISTS="top.v lane.v" MODES="func=func.sdc[,more.sdc] shift=shift.sdc" TOP_SPEF_SS=.. TOP_SPEF_FF=.. PARTITION_SPEF_SS=.. PARTITION_SPEF_FF=.. sta -exit scripts/flat_timing.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -51,14 +51,34 @@ foreach sdc $sdcs {
 }
 
 # libraries, standard cells first so that times are in ps
-# the SIMPLE FF view of 250407 has arcs that the other corners lack, so the kit's older views are taken
+# the flow's copies in its kit folder (KIT), in which the clock gates' GCLK arcs have no enable condition, as sign-off
+# times them: read from the platform, an ICG whose SE is held at 1 passes no clock edge in this sta, and every register
+# behind a clock gate went untimed in shift (the check of record saloum_top_6 found no path into g_slice[3].u_cov_bank
+# in shift, where the top's shift views read -53.8 ps at FF). The SIMPLE FF view of 250407 has arcs that the other
+# corners lack, so only the first release of each library is read, as the flow does
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros [list $platform/lib/NLDM/fakeram7_128x64.lib $platform/lib/NLDM/fakeram_256x64.lib]
 define_corners ss ff
 foreach corner {ss ff} {
-  set files [lsearch -all -inline -not \
-    [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_[string toupper $corner]_nldm_*.lib*]] *250407*]
-  foreach file [concat [setting [string toupper $corner]_LIBERTY $files] [setting MACRO_LIBERTY $macros]] {
+  set name [string toupper $corner]_LIBERTY
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set files $::env($name)
+  } else {
+    set kit [setting KIT required]
+    set first [dict create]
+    foreach file [lsort [glob -nocomplain $kit/asap7sc7p5t_*_{L,R,SL}VT_[string toupper $corner]_nldm_*.lib]] {
+      regexp {^(.*)_nldm_} [file tail $file] -> family
+      if {![dict exists $first $family]} {
+        dict set first $family $file
+      }
+    }
+    set files [dict values $first]
+    if {[llength $files] < 3} {
+      puts "ERROR mode $::env(FLAT_MODE): [llength $files] [string toupper $corner] libraries in $kit"
+      exit 2
+    }
+  }
+  foreach file [concat $files [setting MACRO_LIBERTY $macros]] {
     read_liberty -corner $corner $file
   }
 }
@@ -150,14 +170,25 @@ foreach cell $memories_cells {
 }
 puts [format "mode %s: %d start pins, %d end pins, %d SRAMs" $mode [llength $from_pins] [llength $to_pins] \
   [llength $memories_cells]]
+# a register that no clock reaches is untimed, and a run that leaves registers untimed is a failed run
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  puts "ERROR mode $mode: [llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"
+  exit 2
+}
 if {![llength $from_pins] || ![llength $to_pins]} {
   puts "ERROR mode $mode: no register to time"
   exit 2
 }
 
-# setup at SS and hold at FF
+# setup and hold at SS and FF
 set failures 0
-foreach {corner check delay} {ss setup max ff hold min} {
+foreach {corner check delay} {ss setup max ss hold min ff setup max ff hold min} {
   set ends [find_timing_paths -from $from_pins -to $to_pins -path_delay $delay -scenes $corner \
     -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
@@ -171,8 +202,8 @@ foreach {corner check delay} {ss setup max ff hold min} {
       incr violations
     }
   }
-  puts [format "FIGURE %s_%s_wns_ps %.1f" $mode $check $worst]
-  puts [format "FIGURE %s_%s_violations %d" $mode $check $violations]
+  puts [format "FIGURE %s_%s_%s_wns_ps %.1f" $mode $check $corner $worst]
+  puts [format "FIGURE %s_%s_%s_violations %d" $mode $check $corner $violations]
   if {$worst < 0} {
     report_checks -from $from_pins -to $to_pins -path_delay $delay -scenes $corner -group_path_count 3 -format end
     report_checks -from $from_pins -to $to_pins -path_delay $delay -scenes $corner

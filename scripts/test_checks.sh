@@ -121,9 +121,10 @@ expect sram_no_spef error sram env SPEF=$work/none.spef $OPENROAD scripts/check_
 # top regions, on a block with neither partitions nor memories
 expect regions_no_partition error env ODB_FILE=$gcd/6_final.odb $OPENROAD scripts/report_top_regions.tcl
 
-# flat timing
+# flat timing, on the flow's copies of the libraries (make kit)
+make -s kit LEVEL=saloum_lane BUILD=$work/kitbuild > $work/kit.log 2>&1 || { echo "make kit failed, see $work/kit.log"; exit 1; }
 flat() {
-  TOP=two_gcd NETLISTS="$cases/two_gcd.v $gcd/6_final.v" PARTITION_INSTANCES="u_lane0 u_lane1" \
+  KIT=$work/kitbuild/kit TOP=two_gcd NETLISTS="$cases/two_gcd.v $gcd/6_final.v" PARTITION_INSTANCES="u_lane0 u_lane1" \
     TOP_SPEF_SS=$cases/two_gcd.spef TOP_SPEF_FF=$cases/two_gcd.spef \
     PARTITION_SPEF_SS=$gcd/6_final.spef PARTITION_SPEF_FF=$gcd/6_final.spef "$@"
 }
@@ -131,8 +132,10 @@ expect flat_good pass flat env MODES="func=$cases/two_gcd_func.sdc shift=$cases/
 expect flat_tight fail flat env MODES="func=$cases/two_gcd_tight.sdc shift=$cases/two_gcd_shift.sdc" $STA scripts/flat_timing.tcl
 expect flat_no_sdc error flat env MODES="func=$cases/none.sdc" $STA scripts/flat_timing.tcl
 expect flat_second_sdc_missing error flat env MODES="func=$cases/two_gcd_func.sdc,$cases/none.sdc" $STA scripts/flat_timing.tcl
+# registers that no clock reaches, as behind a clock gate read from the platform's libraries in shift
+expect flat_unclocked error flat env MODES="func=$cases/two_gcd_unclocked.sdc" $STA scripts/flat_timing.tcl
 # the two levels' SPEFs swapped: almost no driver is annotated
-expect flat_swapped_spef error env TOP=two_gcd NETLISTS="$cases/two_gcd.v $gcd/6_final.v" PARTITION_INSTANCES="u_lane0 u_lane1" \
+expect flat_swapped_spef error env KIT=$work/kitbuild/kit TOP=two_gcd NETLISTS="$cases/two_gcd.v $gcd/6_final.v" PARTITION_INSTANCES="u_lane0 u_lane1" \
   TOP_SPEF_SS=$gcd/6_final.spef TOP_SPEF_FF=$gcd/6_final.spef PARTITION_SPEF_SS=$cases/two_gcd.spef \
   PARTITION_SPEF_FF=$cases/two_gcd.spef MODES="func=$cases/two_gcd_func.sdc" $STA scripts/flat_timing.tcl
 
