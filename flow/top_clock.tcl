@@ -856,15 +856,31 @@ proc twin_gate {name master_name input_net x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # the supplies too: global connection passes over a dont_touch cell, and the ECO stopped on the copies' four open
+  # supply pins
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-      $iterm connect $input_net
+    switch [$iterm getSigType] {
+      POWER {
+        $iterm connect [$block findNet VDD]
+      }
+      GROUND {
+        $iterm connect [$block findNet VSS]
+      }
+      default {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+          $iterm connect $input_net
+        }
+      }
     }
   }
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      error "$name: pin [[$iterm getMTerm] getName] is not connected"
+    }
+  }
   # dont_touch as the sized test mux gates are, so that no repair takes the copy apart
   $inst setDoNotTouch 1
   return $output
