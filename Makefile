@@ -164,7 +164,8 @@ ci-lane:
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
 # the top's floorplan is judged after the clock tree, where the scan port buffers placed at their pins are legal
 # a failed check is noted and the rest still run, and the target fails at the end if any did. Once both levels are
-# built, the two sign-off runs and the own checks are independent: 'make -j3 signoff' runs them side by side
+# built, the own checks run beside the sign-off runs ('make -j2 signoff'); the top's run follows the partition's, since
+# its levels check reads the partition's run in build/signoff and fails while none has judged the partition's GDS
 LANE := build/saloum_lane
 TOP := build/saloum
 FAILURES := build/signoff_failures.txt
@@ -184,7 +185,7 @@ signoff-build:
 signoff-lane: signoff-build
 	$(call check,signoff saloum_lane,signoff run signoff/saloum_lane.toml -j $(SIGNOFF_CORES))
 
-signoff-top: signoff-build
+signoff-top: signoff-build signoff-lane
 	$(call check,signoff saloum,signoff run signoff/saloum.toml -j $(SIGNOFF_CORES))
 
 signoff-own: signoff-build

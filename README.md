@@ -52,7 +52,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only `
 | `make lane-views`, `make top-views` | The hand-off views in `build/LEVEL/views/` with `manifest.csv` (stage, sha256, commit of each file) ; the partition's also writes `clock_lag.tcl` (`scripts/write_clock_lag.sh`), its mean register insertion, which the top's clock stage balances to |
 | `scripts/schedule_table.py SCHEDULE ARRIVALS_LOG --update doc/integration.rst --marker NAME` | Writes a skew-schedule table of the integration notes from the schedule and the arrival check |
 | `make lane-schedule-file`, `make top-schedule-file` | The skew schedule from the placed level, written to `constraints/LEVEL_skew_schedule.csv`, which the clock-tree stage builds |
-| `make -j3 signoff` | Both levels to GDS and views, then `signoff run` on each (`SIGNOFF_CORES`, default 4, cores a run) and the project's own checks side by side; without `-j3` the same steps run one after another |
+| `make -j2 signoff` | Both levels to GDS and views, then `signoff run` on each (`SIGNOFF_CORES`, default 4, cores a run), the top's after the partition's (its levels check reads the partition's run), beside the project's own checks; without `-j2` the same steps run one after another |
 | `make lane-check` | Floorplan and scan targets on the placed partition |
 | `scripts/run_bench.sh [test ...]` | The top-level testbench in Verilator |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model |
