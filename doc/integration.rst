@@ -230,7 +230,7 @@ Clocks
    * - ``scan_clk``
      - 10.0 ns
      - 30 / 8 ps
-     - Enters on the east edge at mid-height and passes a port buffer (BUFx4f) at each level on its way to the second input of each test mux. Used in ``shift`` only.
+     - Enters on the east edge at mid-height and passes a port buffer (BUFx4f) at each level on its way to the second input of each test mux. At the top, the partitions' ``scan_clk`` pins take it through a twin of the ``core_clk`` partition trunk (copies of the trunk's cells and of the test mux's gates), so that in ``shift`` each partition takes ``scan_clk`` as its ``core_clk`` pin does, at every corner (since commit 8f90ad8; before, they took it from the port buffer's net, 14 to 110 ps early at SS). Used in ``shift`` only.
 
 The functional clocks are asynchronous to each other. ``core_clk`` and the lane clocks must share one frequency reference, because an elastic buffer absorbs phase drift only (section Resets and lane status).
 
@@ -614,8 +614,8 @@ The top figures come from the top built on the signed-off partition with the reb
      - met at SS and TT; −3.4 ps at FF on one endpoint, the chain head from ``scan_in[74]``
      - saloum_top_6
    * - flat timing across the hierarchy, between register and SRAM pins
-     - ``func`` setup +4.7 ps at SS, hold −7.3 ps at FF (35 partition outputs into top registers); ``shift`` hold −38.1 ps (268, the partitions' acquisition stages into the top's). The figures of run saloum_top_3 (+12.5 ps, −14.6 ps) were timed with ideal clocks and almost no parasitics
-     - saloum_top_6
+     - ``func``: setup +4.7 ps at SS, hold +15.9 ps at SS and −7.3 ps at FF (35 partition outputs into top registers); ``shift``: hold −94.9 ps at SS (681 endpoints) and −57.3 ps at FF (584), partition outputs into the top's registers. From the check as corrected in commit d925d32: its earlier ``shift`` figure (−38.1 ps) left every register behind a clock gate untimed, and the figures of run saloum_top_3 (+12.5 ps, −14.6 ps) were timed with ideal clocks and almost no parasitics
+     - saloum_top_7, on the top of saloum_top_6
    * - top, worst SRAM path setup slack at SS beyond the derate (at least 100 ps)
      - 494.4 ps, estimate
      - saloum_top_6
@@ -661,4 +661,4 @@ What was run
 
 The partition figures of run saloum_lane_signoff_5 come from its full sign-off run, which passed (``SIGNOFF PASS saloum_lane``), and from the project's clock tree, scheduled arrival, utilization, hold-buffer, SLVT, floorplan, scan shift and scan entry checks on the routed partition, all of which passed. The earlier partition of run saloum_lane_signoff_4, inside the top of run saloum_top_3, failed sign-off on slack (−31.6 ps setup, −10.2 ps hold) and on the missing ``scan_clk`` port buffer.
 
-The top of run saloum_top_6 went through ``make views`` (9 views with their manifest, at ef09e41), a whole ``signoff run`` (failed, see ``signoff/pending``) and the project's clock tree, flat clock tree, scheduled arrival, SRAM slack, hold-buffer, utilization, SLVT and flat timing checks; the scan shift simulation was not run on it. The following were not run. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The ``shift`` mode is not modelled in the timing views.
+The top of run saloum_top_6 went through ``make views`` (9 views with their manifest, at ef09e41), a whole ``signoff run`` (failed, see ``signoff/pending``) and the project's clock tree, flat clock tree, scheduled arrival, SRAM slack, hold-buffer, utilization, SLVT and flat timing checks; the scan shift simulation was not run on it. The following were not run. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The top built again from its clock stage at 07530dd (record saloum_top_7), with the ``scan_clk`` twin trunk and the ECO on the min and shift views, was routed with 0 markers; its ECO, finish, views, sign-off run and own checks had not finished when this text was written, so no figure here comes from it except the ``scan_clk`` pin arrivals at its global route.
