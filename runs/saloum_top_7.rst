@@ -106,4 +106,4 @@ The ECO's timing before its rounds, on that routed and extracted top, one mode a
      - +5695.8 ps
      - -21.0 ps, 51 (``u_peak_finder`` SI paths)
 
-The func hold misses at FF are the partition outputs that the min views now show, which the stages before the ECO time on the func views alone. The shift round added 267 cells (532 nets to route) and was routed incrementally: no DRT-1231 this time, 784 then 549 markers after its first two iterations. The rest of the ECO, finish, views, the sign-off run and the own checks had not finished when this record was written.
+The func hold misses at FF are the partition outputs that the min views now show, which the stages before the ECO time on the func views alone. The shift round added 267 cells (532 nets to route). Its incremental route left 784 and then 549 markers after its first two iterations and stopped in the third with DRT-1231 at ``u_peak_finder/g_row[6].tail[363]`` SI; the round was then routed in full in a session of its own (15,438, 1,645, 893, 31, 3, 3 and 0 markers) and ended with 0 markers and no unrouted net, about 95 minutes for the round. The func round, the hold rounds, finish, views, the sign-off run and the own checks had not finished when this record was written.
