@@ -171,6 +171,9 @@ TOP := build/saloum
 FAILURES := build/signoff_failures.txt
 SIGNOFF_CORES ?= 4
 
+# a comma inside an argument of $(call) would split it
+comma := ,
+
 define check
 	@$(2) || echo "$(1)" >> $(FAILURES)
 endef
@@ -204,7 +207,7 @@ signoff-own: signoff-build
 	$(call check,sram slack saloum,ODB_FILE=$(TOP)/final.odb SDC_FILE=constraints/saloum_func.sdc SPEF=$(TOP)/final.spef $(OPENROAD) scripts/check_sram_slack.tcl)
 	$(call check,floorplan saloum_lane,BUILD=$(LANE) LEVEL=saloum_lane ODB=$(LANE)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,floorplan saloum,BUILD=$(TOP) LEVEL=saloum ODB=$(TOP)/cts.odb $(OPENROAD) scripts/check_floorplan.tcl)
-	$(call check,flat timing,KIT=$(TOP)/kit TOP=saloum NETLISTS="$(TOP)/final.v $(LANE)/final.v" MODES="func=constraints/saloum_func.sdc,constraints/saloum_flat_func.sdc shift=constraints/saloum_shift.sdc" TOP_SPEF_SS=$(TOP)/final.spef TOP_SPEF_FF=$(TOP)/final.spef PARTITION_SPEF_SS=$(LANE)/final.spef PARTITION_SPEF_FF=$(LANE)/final.spef sta -exit scripts/flat_timing.tcl)
+	$(call check,flat timing,KIT=$(TOP)/kit TOP=saloum NETLISTS="$(TOP)/final.v $(LANE)/final.v" MODES="func=constraints/saloum_func.sdc$(comma)constraints/saloum_flat_func.sdc shift=constraints/saloum_shift.sdc" TOP_SPEF_SS=$(TOP)/final.spef TOP_SPEF_FF=$(TOP)/final.spef PARTITION_SPEF_SS=$(LANE)/final.spef PARTITION_SPEF_FF=$(LANE)/final.spef sta -exit scripts/flat_timing.tcl)
 	$(call check,scan shift saloum_lane,SCAN_BUILD=$(LANE)/scan_shift scripts/scan_shift_sim.sh $(LANE)/final.v saloum_lane $(LANE)/scan_chains.csv)
 	$(call check,scan entry saloum_lane,SCAN_ENTRY_BUILD=$(LANE)/scan_entry scripts/scan_entry_sim.sh $(LANE)/final.v $(LANE)/scan_chains.csv)
 	cat $(TOP)/final.v $(LANE)/final.v > $(TOP)/final_with_partitions.v
