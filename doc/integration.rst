@@ -311,7 +311,7 @@ The offsets balance the stages of the CDR loop, whose latency is fixed. Routed a
 Top
 ~~~
 
-The SRAM offsets buy time on the read into the registers beside the macro pins and repair the input hold of the macros. They rest on the typical-only SRAM view with its 10% derate, so they are estimates. Routed arrivals are from run saloum_top_2, where 22 registers of ``lag_bus`` arrive 25.1 to 32.5 ps early.
+The SRAM offsets buy time on the read into the registers beside the macro pins and repair the input hold of the macros. They rest on the typical-only SRAM view with its 10% derate, so they are estimates. Routed arrivals are from run saloum_top_8 (``scripts/check_scheduled_arrivals.tcl`` on the routed top): ``cov_memory6`` arrives 25.6 ps early against a tolerance of 25 ps, ``cov_memory0`` and ``cov_memory2`` 24.6 and 24.7 ps early, the three groups whose branch driver the ECO moved beside the SRAM clock pin; the ``lag_bus`` registers are within 22.1 ps.
 
 .. begin top
 
@@ -331,136 +331,136 @@ The SRAM offsets buy time on the read into the registers beside the macro pins a
      - ``g_slice*0*.u_block_buffer/u_macro``
      - −64.0 ps
      - −150.0 ps to −64.0 ps
-     - −51.9 ps
-     - +12.1 ps
+     - −75.4 ps
+     - −11.4 ps
      - block buffer of slice 0: early for its read into the lag shifter and for the SRAM input hold
    * - ``cov_memory0``
      - ``core_clk``
      - ``g_slice*0*.u_cov_memory/u_macro``
      - −63.2 ps
      - −150.0 ps to −63.2 ps
-     - −67.7 ps
-     - −4.5 ps
+     - −87.8 ps
+     - −24.6 ps
      - covariance bank memory of slice 0: early for its read into the bank and the peak finder and for the SRAM input hold
    * - ``block_buffer1``
      - ``core_clk``
      - ``g_slice*1*.u_block_buffer/u_macro``
      - −62.6 ps
      - −150.0 ps to −62.6 ps
-     - −37.8 ps
-     - +24.8 ps
+     - −53.9 ps
+     - +8.7 ps
      - block buffer of slice 1: early for its read into the lag shifter and for the SRAM input hold
    * - ``cov_memory1``
      - ``core_clk``
      - ``g_slice*1*.u_cov_memory/u_macro``
      - −64.6 ps
      - −150.0 ps to −64.6 ps
-     - −67.1 ps
-     - −2.5 ps
+     - −73.0 ps
+     - −8.4 ps
      - covariance bank memory of slice 1: early for its read into the bank and the peak finder and for the SRAM input hold
    * - ``block_buffer2``
      - ``core_clk``
      - ``g_slice*2*.u_block_buffer/u_macro``
      - −62.8 ps
      - −150.0 ps to −62.8 ps
-     - −63.4 ps
-     - −0.6 ps
+     - −65.9 ps
+     - −3.1 ps
      - block buffer of slice 2: early for its read into the lag shifter and for the SRAM input hold
    * - ``cov_memory2``
      - ``core_clk``
      - ``g_slice*2*.u_cov_memory/u_macro``
      - −62.8 ps
      - −150.0 ps to −62.8 ps
-     - −39.0 ps
-     - +23.8 ps
+     - −87.5 ps
+     - −24.7 ps
      - covariance bank memory of slice 2: early for its read into the bank and the peak finder and for the SRAM input hold
    * - ``block_buffer3``
      - ``core_clk``
      - ``g_slice*3*.u_block_buffer/u_macro``
      - −62.8 ps
      - −150.0 ps to −62.8 ps
-     - −51.4 ps
-     - +11.4 ps
+     - −47.7 ps
+     - +15.1 ps
      - block buffer of slice 3: early for its read into the lag shifter and for the SRAM input hold
    * - ``cov_memory3``
      - ``core_clk``
      - ``g_slice*3*.u_cov_memory/u_macro``
      - −62.0 ps
      - −150.0 ps to −62.0 ps
-     - −79.2 ps
-     - −17.2 ps
+     - −65.0 ps
+     - −3.0 ps
      - covariance bank memory of slice 3: early for its read into the bank and the peak finder and for the SRAM input hold
    * - ``block_buffer4``
      - ``core_clk``
      - ``g_slice*4*.u_block_buffer/u_macro``
      - −62.4 ps
      - −150.0 ps to −62.4 ps
-     - −59.7 ps
-     - +2.7 ps
+     - −74.1 ps
+     - −11.7 ps
      - block buffer of slice 4: early for its read into the lag shifter and for the SRAM input hold
    * - ``cov_memory4``
      - ``core_clk``
      - ``g_slice*4*.u_cov_memory/u_macro``
      - −63.6 ps
      - −150.0 ps to −63.6 ps
-     - −55.9 ps
-     - +7.7 ps
+     - −61.4 ps
+     - +2.2 ps
      - covariance bank memory of slice 4: early for its read into the bank and the peak finder and for the SRAM input hold
    * - ``block_buffer5``
      - ``core_clk``
      - ``g_slice*5*.u_block_buffer/u_macro``
      - −62.6 ps
      - −150.0 ps to −62.6 ps
-     - −59.7 ps
-     - +2.9 ps
+     - −58.3 ps
+     - +4.3 ps
      - block buffer of slice 5: early for its read into the lag shifter and for the SRAM input hold
    * - ``cov_memory5``
      - ``core_clk``
      - ``g_slice*5*.u_cov_memory/u_macro``
      - −63.6 ps
      - −150.0 ps to −63.6 ps
-     - −71.0 ps
-     - −7.4 ps
+     - −75.2 ps
+     - −11.6 ps
      - covariance bank memory of slice 5: early for its read into the bank and the peak finder and for the SRAM input hold
    * - ``block_buffer6``
      - ``core_clk``
      - ``g_slice*6*.u_block_buffer/u_macro``
      - −62.4 ps
      - −150.0 ps to −62.4 ps
-     - −67.5 ps
-     - −5.1 ps
+     - −79.7 ps
+     - −17.3 ps
      - block buffer of slice 6: early for its read into the lag shifter and for the SRAM input hold
    * - ``cov_memory6``
      - ``core_clk``
      - ``g_slice*6*.u_cov_memory/u_macro``
      - −62.6 ps
      - −150.0 ps to −62.6 ps
-     - −51.3 ps
-     - +11.3 ps
+     - −88.2 ps
+     - −25.6 ps
      - covariance bank memory of slice 6: early for its read into the bank and the peak finder and for the SRAM input hold
    * - ``block_buffer7``
      - ``core_clk``
      - ``g_slice*7*.u_block_buffer/u_macro``
      - −62.8 ps
      - −150.0 ps to −62.8 ps
-     - −51.1 ps
-     - +11.7 ps
+     - −62.8 ps
+     - 0.0 ps
      - block buffer of slice 7: early for its read into the lag shifter and for the SRAM input hold
    * - ``cov_memory7``
      - ``core_clk``
      - ``g_slice*7*.u_cov_memory/u_macro``
      - −48.2 ps
      - −150.0 ps to −48.2 ps
-     - −50.1 ps
-     - −1.9 ps
+     - −62.3 ps
+     - −14.1 ps
      - covariance bank memory of slice 7: early for its read into the bank and the peak finder and for the SRAM input hold
    * - ``lag_bus``
      - ``core_clk``
      - ``u_lag_bus/lag_data*``, ``u_lag_bus/own_data*``
      - 0.0 ps
      - −150.0 ps to 0.0 ps
-     - −32.5 ps
-     - −32.5 ps
+     - +22.1 ps
+     - +22.1 ps
      - lag_bus source registers: early launch of the broadcast to the farthest partition
 
 .. end top
@@ -572,7 +572,7 @@ A partition holds 2,330 scan flip-flops and the top 11,183, a count that the reb
 Measured figures
 ----------------
 
-The top figures come from the top built on the signed-off partition with the rebuilt register roots and its ECO (run saloum_top_6, whose sign-off run failed on the items of ``signoff/pending``), except where run saloum_top_3 (the rebuilt top on the earlier partition of run saloum_lane_signoff_4) or saloum_top_2 (the first routed top) is named. The partition figures come from its signed-off build of commit 6ae03a5 (run saloum_lane_signoff_5). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
+The top figures come from the top built on the signed-off partition with the ``scan_clk`` twin trunk, the min and shift views of the partition and its ECO, with the stage inputs of commit 19eaa88 (run saloum_top_8, whose sign-off run gave ``SIGNOFF OPEN saloum`` with the lag bus slew as its one open item), except where run saloum_top_7 (the same build at its global route), saloum_top_3 (the rebuilt top on the earlier partition of run saloum_lane_signoff_4) or saloum_top_2 (the first routed top) is named. The partition figures come from its signed-off build of commit 6ae03a5 (run saloum_lane_signoff_5). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -593,32 +593,35 @@ The top figures come from the top built on the signed-off partition with the reb
      - 99.3 ps on ``core_clk`` (limit 50), 49.6 ps on ``acq_clk`` (limit 40)
      - saloum_top_2
    * - top, ``core_clk`` insertion and skew at the top's registers
-     - 502.4 ps, 93.4 ps
-     - saloum_top_6
+     - 492.5 ps, 89.9 ps
+     - saloum_top_8
    * - top, ``core_clk`` and ``acq_clk`` at the partition pins
-     - up to 293.7 ps with a spread of 13.7 ps, up to 283.5 ps with a spread of 8.2 ps
-     - saloum_top_6
+     - up to 289.8 ps with a spread of 4.5 ps, up to 285.6 ps with a spread of 10.1 ps
+     - saloum_top_8
    * - top, ``lane_clkN`` at the partition pins, through the strip's clock buffer
      - 35.7 to 35.8 ps
-     - saloum_top_6
+     - saloum_top_8
+   * - top, ``scan_clk`` at the partition pins in ``shift``, against their ``core_clk`` pins
+     - 150.9 to 151.5 ps at FF and 290.3 to 291.1 ps at SS, within 5.2 ps of the ``core_clk`` pins, on placement estimates at global route
+     - saloum_top_7
    * - flat, insertion and skew to the registers of both levels
-     - ``core_clk`` 502.4 ps and 93.4 ps, ``acq_clk`` 413.7 ps and 43.0 ps, lane clocks up to 233.0 ps from the top port and 30.3 ps
-     - saloum_top_6
+     - ``core_clk`` 492.5 ps and 89.9 ps, ``acq_clk`` 417.1 ps and 47.4 ps, lane clocks up to 233.1 ps from the top port and 30.3 ps
+     - saloum_top_8
    * - partition, insertion (maximum and mean) and skew from its pins
      - ``lane_clk`` 218.0, 189.8 and 30.3 ps, ``core_clk`` 205.6, 184.0 and 53.3 ps (budget 230 ps), ``acq_clk`` 107.1, 105.0 and 5.5 ps
      - saloum_lane_signoff_5
    * - top, setup at SS and hold at FF in ``func``
-     - met at every corner: +4.7 ps setup at SS (into a covariance bank's write data, an estimate), hold met
-     - saloum_top_6
+     - met at every corner: +3.0 ps setup at SS (``acq_in_data[215]`` into ``u_lane3/acq_in[23]``), hold +3.6 ps at FF
+     - saloum_top_8
    * - top, hold in ``shift``
-     - met at SS and TT; −3.4 ps at FF on one endpoint, the chain head from ``scan_in[74]``
-     - saloum_top_6
+     - met at every corner, +2.0 ps at FF (``scan_in[81]`` into a chain head of ``g_slice[5].u_err_packer``)
+     - saloum_top_8
    * - flat timing across the hierarchy, between register and SRAM pins
-     - ``func``: setup +4.7 ps at SS, hold +15.9 ps at SS and −7.3 ps at FF (35 partition outputs into top registers); ``shift``: hold −94.9 ps at SS (681 endpoints) and −57.3 ps at FF (584), partition outputs into the top's registers. From the check as corrected in commit d925d32: its earlier ``shift`` figure (−38.1 ps) left every register behind a clock gate untimed, and the figures of run saloum_top_3 (+12.5 ps, −14.6 ps) were timed with ideal clocks and almost no parasitics
-     - saloum_top_7, on the top of saloum_top_6
+     - ``func``: setup +6.6 ps at SS, hold +17.5 ps at SS and −0.8 ps at FF (5 partition outputs into top registers); ``shift``: hold +17.5 ps at SS and −0.6 ps at FF (1 top register into a partition). On the top of run saloum_top_6, before the min and shift views and the ``scan_clk`` twin trunk: −7.3 ps in ``func`` and −94.9 ps in ``shift`` (681 endpoints at SS)
+     - saloum_top_8
    * - top, worst SRAM path setup slack at SS beyond the derate (at least 100 ps)
-     - 494.4 ps, estimate
-     - saloum_top_6
+     - 497.4 ps, estimate
+     - saloum_top_8
    * - partition, setup at SS and hold at FF in ``func``
      - met at every corner: +9.8 ps setup at SS, +5.7 ps hold
      - saloum_lane_signoff_5
@@ -626,39 +629,39 @@ The top figures come from the top built on the signed-off partition with the reb
      - met, +17.6 / +5.7 ps
      - saloum_lane_signoff_5
    * - top, power at TT on ``test=workload``
-     - 180.8 mW, of which 163.7 mW in the partitions (12.31 mW each, from run saloum_lane_signoff_3) and SRAMs, estimate
-     - saloum_top_2
+     - 166.1 mW, each partition counted with the 10.66 mW of its own run (85.3 mW for the eight); the SRAMs only with what their Liberty states, so an estimate
+     - saloum_top_8
    * - partition, power at TT on ``test=workload``
      - 10.66 mW (clock tree 2.00 mW, leakage 0.04 mW)
      - saloum_lane_signoff_5
    * - top, static IR drop (limit 2%)
-     - within 2% on ``VSS``, 2.28% on ``VDD`` (16.0 mV at the east edge's output buffers, in a channel row that the grid fed along 19.8 µm of rail), fed at 20 M7 pin shapes per net, estimate
-     - saloum_top_6
+     - 0.79% on ``VDD`` (5.5 mV at ``g_slice[0].u_block_buffer``), 1.03% on ``VSS`` (7.2 mV), fed at 20 M7 pin shapes per net, estimate
+     - saloum_top_8
    * - partition, static IR drop (limit 1%)
      - 0.79% (5.6 mV), fed at 9 pin shapes per net
      - saloum_lane_signoff_5
    * - cells and area
-     - partition 26,487 cells (3,349 µm²) in 5,980 µm², top 46,772 cells (7,449 µm²) in a die of 79,624 µm²
-     - saloum_lane_signoff_5, saloum_top_3
+     - partition 26,487 cells (3,349 µm²) in 5,980 µm², top 42,248 cells (6,952 µm²) and 8,150 taps in a die of 79,624 µm² (fill not counted)
+     - saloum_lane_signoff_5, saloum_top_8
    * - utilization (limits 58% and 52%)
-     - partition 56.37%, top 49.31%
-     - saloum_lane_signoff_5, saloum_top_6
+     - partition 56.37%, top 49.39%
+     - saloum_lane_signoff_5, saloum_top_8
    * - hold buffers (limits 8% and 10% of cell area)
-     - partition 5.52% (2,534), top 1.70% (1,616)
-     - saloum_lane_signoff_5, saloum_top_6
+     - partition 5.52% (2,534), top 1.83% (1,746)
+     - saloum_lane_signoff_5, saloum_top_8
    * - SLVT share (limit 25%)
-     - partition 6.67%, top 1.10%
-     - saloum_lane_signoff_5, saloum_top_6
+     - partition 6.67%, top 1.12%
+     - saloum_lane_signoff_5, saloum_top_8
    * - router markers
      - partition 0, top 0
-     - saloum_lane_signoff_5, saloum_top_6
+     - saloum_lane_signoff_5, saloum_top_8
    * - scan shift simulation
-     - passes on 88 chains of up to 532 flip-flops
-     - saloum_top_3
+     - passes on 88 chains of up to 532 flip-flops (the top with the eight partitions' netlists)
+     - saloum_top_8
 
 What was run
 ------------
 
 The partition figures of run saloum_lane_signoff_5 come from its full sign-off run, which passed (``SIGNOFF PASS saloum_lane``), and from the project's clock tree, scheduled arrival, utilization, hold-buffer, SLVT, floorplan, scan shift and scan entry checks on the routed partition, all of which passed. The earlier partition of run saloum_lane_signoff_4, inside the top of run saloum_top_3, failed sign-off on slack (−31.6 ps setup, −10.2 ps hold) and on the missing ``scan_clk`` port buffer.
 
-The top of run saloum_top_6 went through ``make views`` (9 views with their manifest, at ef09e41), a whole ``signoff run`` (failed, see ``signoff/pending``) and the project's clock tree, flat clock tree, scheduled arrival, SRAM slack, hold-buffer, utilization, SLVT and flat timing checks; the scan shift simulation was not run on it. The following were not run. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The top built again from its clock stage at 07530dd (record saloum_top_7), with the ``scan_clk`` twin trunk and the ECO on the min and shift views, was routed with 0 markers; its ECO, finish, views, sign-off run and own checks had not finished when this text was written, so no figure here comes from it except the ``scan_clk`` pin arrivals at its global route.
+The top of run saloum_top_8 went through ``make views`` (18 views with their manifest, at 19eaa88), a whole ``signoff run`` (``SIGNOFF OPEN saloum``: 29 checks pass, and the slew of five lag bus drivers at SS is open, see ``signoff/pending``) and ``make signoff-own``, all of whose checks ran: the top's clock tree, flat clock tree, SRAM slack, hold-buffer, utilization, SLVT, floorplan, scan shift and reset checks pass, and the top's scheduled arrivals (one SRAM 25.6 ps early against 25) and flat timing (hold at FF, -0.8 ps in ``func`` and -0.6 ps in ``shift``) fail. The following were not run. The track use of the broadcast trunk in the spine was not measured, since the global route writes no guide file. The port register arrivals against their clock's mean and the ``scan_clk`` arrival at the port registers were not measured again after run saloum_top_2.

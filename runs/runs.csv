@@ -43,3 +43,5 @@ saloum_top_clock_roots,saloum,global_route,-8.1,-43.4,-2.0,0,,
 saloum_lane_signoff_6,saloum_lane,signoff,9.8,,5.7,,0,
 saloum_top_7,saloum,global_route,-7.2,-83.4,-3.9,,,
 saloum_top_7,saloum,detail_route,,,,,0,
+saloum_top_8,saloum,eco,3.0,,0.6,,0,
+saloum_top_8,saloum,signoff,3.0,,2.0,,0,6952.2
