@@ -43,6 +43,36 @@ read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -scene $corner -library_name $view_name -cell_name $top $build/$view_name.lib
+
+# input transition limit
+# write_timing_model gives the input pins no max_transition, so the top's repair and sign-off read no slew limit at a
+# partition's pins: on the routed top of record saloum_top_8 the lag bus reached the partitions' pins with up to 622.8 ps
+# at SS and the test_mode broadcast with 666.9 ps, unseen, against the 320 ps that the cell libraries give every pin
+# (default_max_transition) and the partition's own timing, which assumes a BUFx4 at each input. Each input pin of the
+# view takes the cell libraries' limit, from the first library read, in its time unit, which must be the view's
+set limit {}
+set unit {}
+set channel [open [lindex [liberty_files [string toupper $corner] $flavours] 0]]
+set text [read $channel]
+close $channel
+regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit
+regexp {time_unit\s*:\s*"([^"]+)"} $text -> unit
+set channel [open $build/$view_name.lib]
+set text [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"([^"]+)"} $text -> view_unit] || $limit eq "" || $view_unit ne $unit} {
+  error "no input transition limit for $view_name: limit '$limit' in '$unit', the view in '[expr {[info exists view_unit] ? $view_unit : {}}]'"
+}
+# bus groups state their direction too, so a bus and each of its bits take the limit
+set stated [regexp -all {direction\s*:\s*input} $text]
+set inputs [regsub -all -line {^(\s*)direction : input;$} $text "\\0\n\\1max_transition : $limit;" text]
+if {$inputs != $stated || $inputs < [llength [all_inputs]]} {
+  error "$view_name: $inputs of $stated input directions took the transition limit, for [llength [all_inputs]] inputs"
+}
+set channel [open $build/$view_name.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "input transition limit: $limit ($unit) on $inputs input pins and buses of $view_name"
 if {$mode eq "func" && $corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/$top.lef
   file copy -force constraints/${top}_func.sdc $build/${top}_func.sdc
