@@ -25,7 +25,7 @@ Hand-off views
      - Abstract with the outline, the signal pins, the supply pins (M6 in the partition, M7 at the top) and an obstruction over each layer that the level uses.
      - ``views ss``
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written from the routed layout and its SPEF under the ``func`` constraints, one corner a session.
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written from the routed layout and its SPEF under the ``func`` constraints, one corner a session. Every input pin carries the cell libraries' transition limit (``max_transition : 320``, in ps), so that the level above holds the slew at the pins to it; the level's own timing assumes a BUFx4 at each input.
      - ``views ss``, ``views tt``, ``views ff``
    * - ``LEVEL_shift_ss.lib``, ``LEVEL_shift_tt.lib``, ``LEVEL_shift_ff.lib``
      - The same under the ``shift`` constraints: every arc starts at the ``scan_clk`` pin.

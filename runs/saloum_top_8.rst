@@ -84,7 +84,7 @@ The same five nets on the global route stage's database, routed again globally i
 
 A split of such nets in the ECO, on the model of its slow clock leaves (a copy of the driver at the centroid of the loads beyond the median, taking the driver's input), was tried on this database in a session of its own, not routed: at 80% of the limit at SS on the extracted parasitics (256 ps, the margin the global route keeps) it split 75 nets of at least 60 um; on placement estimates the five drivers above then read 95.8 to 134.0 ps and their far partition pins at most 153.7 ps, but the drivers' input nets, which now run on to the copies, read up to 339.5 ps at a copy's input (``lag_data[96]``), and the first selection also took two ``core_clk`` trunk buffers, whose nets the database types as signal nets (worst 666.9 ps). A fix must judge the nets upstream of each split too; it was not committed. A repeater in series instead (a copy of the driver that takes the driver's output net and drives the loads beyond the median, placed at the nearest of them) leaves the upstream nets as they were: on the same database and estimates the four lag bus nets of the table then read at most 251.1 ps on any pin (``place4382_repeat`` A), and one of the 75 nets, the ``test_mode`` broadcast below, still 333.4 ps at its repeater's input. Not committed either; it needs the clock network left out by a test that holds (the ``clocks`` property of the driver's output was empty on the trunk buffers that the first selection took) and a route.
 
-Far ends at the partition pins. Timed at SS in func on the extracted parasitics, the partitions' input pins see far more than the drivers: ``u_lane0/lag_data[78]`` 466.2 ps where its driver ``place4382/Y`` has 379.2 ps; ``lag_data[119]`` of ``u_lane0`` 622.8 ps (its driver ``place4481``, a BUFx5, 186.3 ps, under the limit); the ``test_mode`` broadcast ``net8306`` (a BUFx24 through 100 um to all eight partitions) 301.2 to 666.9 ps. Sign-off's slew check reads limits from Liberty, and the partition's views carry none on their input pins, so it reads none of these; the partition's own timing assumes each input driven by a BUFx4 (``set_driving_cell``). Flat timing, which times the partitions' netlists with these slews, passes setup by +6.6 ps in func. The views should carry the library's 320 ps on their input pins, so that every repair and sign-off read the far ends; this is listed in row ``saloum:electrical:slew/*``.
+Far ends at the partition pins. Timed at SS in func on the extracted parasitics, the partitions' input pins see far more than the drivers: ``u_lane0/lag_data[78]`` 466.2 ps where its driver ``place4382/Y`` has 379.2 ps; ``lag_data[119]`` of ``u_lane0`` 622.8 ps (its driver ``place4481``, a BUFx5, 186.3 ps, under the limit); the ``test_mode`` broadcast ``net8306`` (a BUFx24 through 100 um to all eight partitions) 301.2 to 666.9 ps. Sign-off's slew check reads limits from Liberty, and the partition's views carry none on their input pins, so it reads none of these; the partition's own timing assumes each input driven by a BUFx4 (``set_driving_cell``). Flat timing, which times the partitions' netlists with these slews, passes setup by +6.6 ps in func. Commit 920655b gives every input pin of the partition's views the cell libraries' limit (``max_transition : 320``, from their ``default_max_transition``; a library-level ``default_max_transition`` in the view was tried first and OpenSTA did not apply it to the cell's input pins). The partition's views stage was built again with it (3 min 20 s; 416 input directions, pins and buses, in each of the 18 views). Timed at SS in func on this top's final database with the new views, 196 pins are over the limit where 5 were: 191 partition input pins (169 ``lag_data`` bits, 7 ``test_mode``, 5 ``cfg_data``, 4 ``mac_dump``, 3 ``mac_clear``, 3 ``lag_valid``) and the five drivers above. The top has not been built or signed off on these views; its ECO stage reads them and runs again at the next build. Row ``saloum:electrical:slew/*`` lists it.
 
 Sign-off run
 ------------
