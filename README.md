@@ -6,7 +6,7 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and again on the same GDS at 07530dd, where its ECO and view stages ran again for changed scripts and gave the same database (record saloum_lane_signoff_6); every own check of the partition passed on that database (records saloum_lane_signoff_5 and saloum_top_8). The top `saloum` is not signed off. Its sign-off run on its build with the stage inputs of 19eaa88 (record saloum_top_8) gives `SIGNOFF OPEN saloum`: 29 checks pass, slack in both modes at every corner among them (setup +2.95 ps at SS, hold +1.97 ps), IR drop (0.79% VDD, 1.03% VSS), LVS, DRC in the deck's windows, routing, clocks, power and the levels check on the partition's run, and one item is open, the slew of five lag bus drivers at SS (up to 379.2 ps against 320), each a small buffer driving one bit to four partitions over about 180 µm of wire; with the partition views of commit 920655b, which give the partitions' input pins the libraries' slew limit, 191 partition pins read over it too (record saloum_top_8), and the top has not been built again on those views. Two of the project's own checks fail on that top: flat timing across the hierarchy misses hold at FF by 0.8 ps in func (5 endpoints) and 0.6 ps in shift (1), where it missed by 7.3 ps and 94.9 ps on the top before (record saloum_top_6), and the scheduled arrivals check finds one SRAM clock pin 25.6 ps early against 25. No `make signoff` has yet run uninterrupted from a clean build folder at one commit, and release 1.0 waits for a signed-off top.
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and again on the same GDS at 07530dd, where its ECO and view stages ran again for changed scripts and gave the same database (record saloum_lane_signoff_6), and again at 0234576 after the views took an input transition limit (record saloum_lane_signoff_7); every own check of the partition passed on that database (records saloum_lane_signoff_5 and saloum_top_8). The top `saloum` is not signed off. Its sign-off run on its build with the stage inputs of 19eaa88 (record saloum_top_8) gives `SIGNOFF OPEN saloum`: 29 checks pass, slack in both modes at every corner among them (setup +2.95 ps at SS, hold +1.97 ps), IR drop (0.79% VDD, 1.03% VSS), LVS, DRC in the deck's windows, routing, clocks, power and the levels check on the partition's run, and one item is open, the slew of five lag bus drivers at SS (up to 379.2 ps against 320), each a small buffer driving one bit to four partitions over about 180 µm of wire; with the partition views of commit 920655b, which give the partitions' input pins the libraries' slew limit, 191 partition pins read over it too (record saloum_top_8), and the top has not been built again on those views. Two of the project's own checks fail on that top: flat timing across the hierarchy misses hold at FF by 0.8 ps in func (5 endpoints) and 0.6 ps in shift (1), where it missed by 7.3 ps and 94.9 ps on the top before (record saloum_top_6), and the scheduled arrivals check finds one SRAM clock pin 25.6 ps early against 25. No `make signoff` has yet run uninterrupted from a clean build folder at one commit, and release 1.0 waits for a signed-off top.
 
 ## Targets
 
