@@ -274,6 +274,44 @@ proc mend_hold {} {
   est::set_parasitics_src detailed_routing
 }
 
+# partition edges
+# flat timing through both final netlists reads hold a few ps worse at a partition's pins than the ECO does through the
+# partitions' views: on the top of record saloum_top_8, -0.8 ps against +2.5 ps at FF on partition outputs into top
+# registers (u_lane2 dump_data into g_slice[2].u_cov_bank, func) and -0.6 against +0.6 ps into a partition's input
+# (own_data into u_lane1 own_edge, shift). A hold path that starts or ends at a partition's pin keeps
+# partition_edge_hold ps beyond the hold margin, by one buffer ahead of its end where setup can spare 50 ps, as in
+# mend_hold
+set partition_edge_hold 5.0
+proc mend_edge_hold {margin} {
+  global partition
+  set ends {}
+  set short 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    if {[get_property $path slack] >= $margin} continue
+    set edge 0
+    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+      # a port has no cell
+      if {![catch {get_cells -of_objects $point} cell] && [llength $cell] &&
+          [get_property $cell ref_name] eq $partition} {
+        set edge 1
+      }
+    }
+    if {!$edge} continue
+    incr short
+    lappend ends [get_property $path endpoint]
+  }
+  est::set_parasitics_src placement
+  set mended 0
+  foreach pin $ends {
+    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$setup ne "" && [get_property $setup slack] < 50} continue
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_edge -net_name hold_edge
+    incr mended
+  }
+  est::set_parasitics_src detailed_routing
+  append_report [format "partition edges: %d hold paths under %.1f ps, %d given a buffer" $short $margin $mended]
+}
+
 # macro clock pins
 # the last buffer of an SRAM's offset chain is created at the macro's centre and legalized beside the macro, which
 # left up to 39 um of wire to the clock pin on the far edge: 74.2 ps of clock slew at SS and 68.0 ps at TT on the
@@ -355,6 +393,15 @@ proc move_to_macro_pin {driver load} {
   $driver setOrient $orient
   $driver setLocation $new_x $new_y
   $driver setPlacementStatus PLACED
+  # the move leaves the long wire to the buffer before it, and the macro's clock arrives earlier: on the routed top of
+  # record saloum_top_8 the three moved buffers' SRAMs arrived 24.6 to 25.6 ps before their offset, against a tolerance
+  # of 25 ps, having been built within 9.1 ps. The RVT cell of the same footprint gave them back 8.0 to 8.3 ps there
+  set slower_name [regsub {_75t_S?L$} [$master getName] _75t_R]
+  set slower [[ord::get_db] findMaster $slower_name]
+  if {$slower_name ne [$master getName] && $slower ne "NULL" && [layout $slower_name] eq [layout [$master getName]]} {
+    $driver swapMaster $slower
+    puts "[$driver getName] takes $slower_name"
+  }
   puts [format "%s moved beside %s/%s, %.2f um from the target" [$driver getName] [$macro getName] \
     [[$load getMTerm] getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   return 1
@@ -426,6 +473,140 @@ proc split_slow_leaves {limit} {
   }
   append_report [format "clock leaves over %.1f ps at SS (worst %.1f ps): %d split, %d macro clock drivers moved beside their pin" \
     $limit $worst $split $beside]
+}
+
+# slow data nets
+# the lag bus carries each bit from one buffer to four partitions over about 180 um, and the test_mode broadcast
+# reaches all eight partitions' pins from one buffer: at SS on the routed top they read up to 379.2 ps at the buffers
+# and 666.9 ps at the partitions' pins, against 320 ps, and repair_design on the routed parasitics stops with RSZ-0074.
+# A data net with a pin over the level's slew margin at SS keeps its loads within repeater_reach um of its driver.
+# The loads beyond that reach are parted into clusters, halving along the longer side until each cluster spans at most
+# the reach, and each cluster gets a repeater: at its member nearest to the driver where that lies within the reach,
+# else at the reach on the way to it. Each repeater's net is treated in turn, up to repeater_depth levels. Each repeater
+# is a repeater_cell. Clock nets (sigType CLOCK, as the clock stages mark every tree
+# net) are left to the leaf split
+proc load_clusters {loads reach} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || $dx + $dy <= $reach} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_clusters [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+    [load_clusters [lrange $sorted $half end] $reach]]
+}
+
+proc repeat_net {net reach depth} {
+  global repeater_cell
+  set block [ord::get_db_block]
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || $depth == 0} {
+    return 0
+  }
+  set driver [$output getInst]
+  lassign [$output getAvgXY] -> dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] -> x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $reach} {
+      lappend far [list $distance $x $y $iterm]
+    }
+  }
+  if {![llength $far]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $repeater_cell]
+  set count 0
+  foreach cluster [load_clusters $far $reach] {
+    lassign [lindex [lsort -integer -index 0 $cluster] 0] distance nx ny
+    if {$distance <= $reach} {
+      set rx $nx
+      set ry $ny
+    } else {
+      set share [expr {double($reach) / $distance}]
+      set rx [expr {round($dx + ($nx - $dx) * $share)}]
+      set ry [expr {round($dy + ($ny - $dy) * $share)}]
+    }
+    set name "[$driver getName]_repeat"
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      append name _
+    }
+    set repeater [odb::dbInst_create $block $master $name]
+    $repeater setLocation [expr {$rx - [$master getWidth] / 2}] [expr {$ry - [$master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set repeated [odb::dbNet_create $block "${name}_net"]
+    [$repeater findITerm Y] connect $repeated
+    foreach load $cluster {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    incr count
+    incr count [repeat_net $repeated $reach [expr {$depth - 1}]]
+  }
+  return $count
+}
+
+proc repeat_slow_nets {limit reach_um depth} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set slow [dict create]
+  set worst 0.0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set worst [expr {max($worst, $slew)}]
+    dict set slow [$net getName] $net
+  }
+  set clock 0
+  set near 0
+  set repeated 0
+  set repeaters 0
+  dict for {name net} $slow {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock
+      continue
+    }
+    set count [repeat_net $net $reach $depth]
+    if {$count} {
+      incr repeated
+      incr repeaters $count
+    } else {
+      incr near
+    }
+  }
+  append_report [format "data nets over %.1f ps at SS (worst %.1f ps): %d given %d repeaters, %d with every load within %.0f um of the driver left, %d clock nets left to the leaf split" \
+    $limit $worst $repeated $repeaters $near $reach_um $clock]
+}
+
+# the repeaters of slow data nets (repeat_slow_nets), at the top only, where repair_slew_margin is set: on placement
+# estimates of the routed top of record saloum_top_8, a reach of 100 um left the test_mode broadcast's first net at
+# 338.6 ps with BUFx4f repeaters, and 80 um left no pin over 320 ps
+set repeater_reach 80.0
+set repeater_depth 4
+set repeater_cell BUFx4f_ASAP7_75t_L
+
+# the cell libraries' transition limit (default_max_transition) at SS, in ps
+proc slew_limit {} {
+  global flavours
+  set channel [open [lindex [liberty_files SS $flavours] 0]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit] ||
+      ![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "no default_max_transition in ps in the SS cell library"
+  }
+  return $limit
 }
 
 # unchanged cells are locked around legalization, so that only new and resized cells move
@@ -576,6 +757,12 @@ if {$role eq "repair"} {
     split_slow_leaves 60.0
   }
 
+  # data slew
+  # the level's slew margin at SS, on the routed parasitics, with the repeaters in place before the repair of both modes
+  if {$mode eq "shift" && !$hold_only && [info exists repair_slew_margin]} {
+    repeat_slow_nets [expr {[slew_limit] * (1.0 - $repair_slew_margin / 100.0)}] $repeater_reach $repeater_depth
+  }
+
   est::set_parasitics_src detailed_routing
   if {$mode eq "func" && !$hold_only} {
     # setup keeps 5 ps, since the nets that repair touches come out of detailed routing a little off this estimate
@@ -583,6 +770,9 @@ if {$role eq "repair"} {
   }
   repair_hold $hold_margin $hold_buffer_percent [list legalize $before]
   mend_hold
+  if {[info exists partition]} {
+    mend_edge_hold [expr {$hold_margin + $partition_edge_hold}]
+  }
   legalize $before
   set touched [destroy_touched_wires $before]
   # overflow is left to detailed routing, whose markers decide the stage
