@@ -28,7 +28,7 @@ CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_2
 ROUTE_THREADS := 8
 KIT_LIBS := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_*_nldm_*.lib*))
 
-.PHONY: lane-% top-% kit synth partition floorplan pdn global_place detail_place schedule schedule-file scan cts shift_hold global_route detail_route eco_shift eco_func eco finish gds views abstract all image check ci-lane signoff clean
+.PHONY: lane-% top-% kit synth partition floorplan pdn global_place detail_place schedule schedule-file scan cts shift_hold global_route detail_route eco_shift eco_func eco eco_slew finish gds views abstract all image check ci-lane signoff clean
 
 lane-%:
 	$(MAKE) LEVEL=saloum_lane BUILD=build/saloum_lane $*
@@ -111,8 +111,12 @@ eco_func: eco_shift
 eco: eco_func
 	$(call stage,eco.odb,$(BUILD)/eco_func.odb $(ECO_INPUTS),ECO_PART=final THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl)
 
-finish: eco
-	$(call stage,final.odb,$(BUILD)/eco.odb flow/finish.tcl $(SETTINGS) $(SDC) $(PARTITION_LIBS),$(OPENROAD) flow/finish.tcl)
+# slew after the ECO: threshold-voltage swaps that keep every wire, at a level with a slew margin (the top)
+eco_slew: eco
+	$(call stage,eco_slew.odb,$(BUILD)/eco.odb $(BUILD)/eco_after.spef flow/eco_slew.tcl $(SETTINGS) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(PARTITION_LIBS) $(PARTITION_ECO_LIBS),$(OPENROAD) flow/eco_slew.tcl)
+
+finish: eco_slew
+	$(call stage,final.odb,$(BUILD)/eco_slew.odb flow/finish.tcl $(SETTINGS) $(SDC) $(PARTITION_LIBS),$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call stage,final.gds,$(BUILD)/final.def flow/gds.py $(PARTITION_GDS),klayout -zz -r flow/gds.py -rd top=$(LEVEL) -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds -rd lefs="$(LEFS)" -rd streams="$(CELL_GDS) $(PARTITION_GDS)" -rd black_boxes="fakeram.*")

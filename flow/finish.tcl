@@ -2,7 +2,8 @@ source flow/common.tcl
 source flow/$::env(LEVEL).tcl
 
 set corners {ss SS ff FF}
-read_design_db $build/eco.odb
+# the ECO's database after its slew stage (flow/eco_slew.tcl), which passes it on unchanged where it has nothing to do
+read_design_db $build/eco_slew.odb
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
