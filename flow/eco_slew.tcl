@@ -20,6 +20,7 @@ set report $build/eco_slew_report.txt
 set swap_list $build/eco_slew_swaps.txt
 set spef $build/eco_after.spef
 set slew_margin 5.0
+# the next faster threshold voltage of each; SLVT has none
 set faster {R L L SL}
 
 if {$role eq "main" && ![info exists repair_slew_margin]} {
@@ -165,7 +166,7 @@ if {$role eq "swap"} {
     set original [[$inst getMaster] getName]
     while {[net_slew $net] > $target} {
       set name [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour] || [dict get $faster $flavour] eq $flavour} break
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour] || ![dict exists $faster $flavour]} break
       set next_name $stem[dict get $faster $flavour]
       set next [[ord::get_db] findMaster $next_name]
       if {$next eq "NULL" || [layout $next_name] ne [layout $name]} break
