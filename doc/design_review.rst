@@ -49,12 +49,12 @@ Plan review
      - core_clk budgets of 330 + 250 ps reached 609 ps with the 5% late derate, over the 600 ps limit. A partition skew of 80 ps left 20 ps for the spread of the top tree, less than OCV alone on 280 ps of unshared branch.
      - high
      - Budgets of 310 + 230 ps (567 ps with the derate), skew of 50 ps in a partition and 50 ps at the partition pins, core offsets early only and lane offsets at most 30 ps late.
-     - ``scripts/check_clock_tree.tcl`` on the routed trees at SS with the late derate and offsets taken out. Partition (runs/, record Third full sign-off run of the partition): skew 36 ps on lane_clk and 39 ps on core_clk, lane_clk insertion 248 ps; core_clk insertion 312 ps, over the 230 ps budget and listed open. Top, on its clock-tree database with placement parasitics (runs/, record Second clock tree, routing and sign-off of the top): core_clk skew 177.8 ps among the top's own registers (over 100), partition pins at up to 333.5 ps (over 310) with a spread of 51.0 ps (over 50), acq_clk pin spread 71.3 ps (over 50); on the routed top, with extracted parasitics: core_clk skew 204.1 ps, insertion 703.8 ps (over 600), pins up to 439.1 ps with a spread of 67.5 ps, acq_clk pin spread 92.6 ps; flat across the hierarchy core_clk skew 233.9 ps and insertion 733.5 ps, acq_clk skew 131.0 ps. The top's tree misses R7's budgets and is open. The partition rebuilt with one ICGx5 branch for each clock gate meets its share (runs/, record Partition with rebuilt clock-gate branches, ECO stage and its fifth sign-off run): core_clk 205.6 ps with 53.3 ps of skew, lane_clk 218.0 ps. Its registers now meet the clock 184.0 ps after its pin on average, and the top's register branches end at 535.6 to 565.5 ps on the placement estimate of its clock stage, so balancing both levels puts the partition pins at 350 ps or more: the 310 ps share at the pins needs a top register tree of about 540 ps, which the top does not have yet
+     - ``scripts/check_clock_tree.tcl`` on the routed trees at SS with the late derate and offsets taken out. Partition (runs/, record Third full sign-off run of the partition): skew 36 ps on lane_clk and 39 ps on core_clk, lane_clk insertion 248 ps; core_clk insertion 312 ps, over the 230 ps budget and listed open. Top, on its clock-tree database with placement parasitics (runs/, record Second clock tree, routing and sign-off of the top): core_clk skew 177.8 ps among the top's own registers (over 100), partition pins at up to 333.5 ps (over 310) with a spread of 51.0 ps (over 50), acq_clk pin spread 71.3 ps (over 50); on the routed top, with extracted parasitics: core_clk skew 204.1 ps, insertion 703.8 ps (over 600), pins up to 439.1 ps with a spread of 67.5 ps, acq_clk pin spread 92.6 ps; flat across the hierarchy core_clk skew 233.9 ps and insertion 733.5 ps, acq_clk skew 131.0 ps. The top's tree misses R7's budgets and is open. The partition rebuilt with one ICGx5 branch for each clock gate meets its share (runs/, record Partition with rebuilt clock-gate branches, ECO stage and its fifth sign-off run): core_clk 205.6 ps with 53.3 ps of skew, lane_clk 218.0 ps. Its registers now meet the clock 184.0 ps after its pin on average, and the top's register branches end at 535.6 to 565.5 ps on the placement estimate of its clock stage, so balancing both levels puts the partition pins at 350 ps or more: the 310 ps share at the pins needs a top register tree of about 540 ps, which the top does not have yet. The planned top trees meet it (runs/, record The top's ECO with repeaters on slow data nets, a hold margin at the partition edges and the SRAM branch drivers on RVT): core_clk reaches the partition pins at up to 288.6 ps with a spread of 4.1 ps and the top's registers at up to 507.9 ps with 94.1 ps of skew, acq_clk the pins with a spread of 10.5 ps; flat across the hierarchy, on the build before (record The top's ECO, finish and views on the scan_clk twin trunk, and its first checks), core_clk 492.5 ps with 89.9 ps of skew and lane_clk 233.1 ps from the port
    * - R8
      - One offset served SS setup and FF hold, but an offset built from buffers is about half as large at FF. The macro input hold (55 ps with the derate) then failed by about 16 ps on 1,176 pins after the schedule had been called feasible.
      - high
      - Hold rows carry the FF/SS ratio of the built tree (0.5 where the offset helps hold, 1.0 where it costs hold), which keeps them difference constraints. The 25 ps arrival tolerance applies at SS.
-     - ``make lane-schedule`` and ``make top-schedule`` on placed timing with k = 0.5 and 1.0 (runs/, record Skew schedule of the partition from placed timing): the partition's first system had a negative cycle of −13.4 ps, which an RTL change removed, and the top's is feasible with every macro group early by 50 to 65 ps. On the routed top (runs/, record Second clock tree, routing and sign-off of the top) the 16 SRAM groups arrive within 24.8 ps of their offsets, and sign-off's FF hold misses by 7.5 ps at worst, the five worst endpoints all SRAM write-data inputs (76 endpoints miss in all), so the macro input hold is not yet closed
+     - ``make lane-schedule`` and ``make top-schedule`` on placed timing with k = 0.5 and 1.0 (runs/, record Skew schedule of the partition from placed timing): the partition's first system had a negative cycle of −13.4 ps, which an RTL change removed, and the top's is feasible with every macro group early by 50 to 65 ps. On the routed top (runs/, record Second clock tree, routing and sign-off of the top) the 16 SRAM groups arrive within 24.8 ps of their offsets, and sign-off's FF hold misses by 7.5 ps at worst, the five worst endpoints all SRAM write-data inputs (76 endpoints miss in all), so the macro input hold is not yet closed. On the top of record The top's ECO with repeaters on slow data nets, a hold margin at the partition edges and the SRAM branch drivers on RVT, every scheduled group arrives within 20.5 ps of its offset (the SRAM groups within 19.6 ps) and the SRAM paths keep at least 492.8 ps of setup slack at SS, and sign-off's hold passes at every corner in both modes, +5.4 ps at FF
    * - L1
      - A core reset in mid-packet left the decoder inside a packet, and a following beat could be taken as a command. A result packet cut by the reset had no defined end.
      - medium

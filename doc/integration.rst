@@ -147,6 +147,8 @@ Partition edges
 
 The partition pins face the top only. Their budgets are derived in the specification, section Partition port budgets, and the partition's constraints hold them.
 
+The partition's timing assumes a BUFx4 at each input, and its views give every input pin the cell libraries' 320 ps transition limit, which the top must keep at SS. The lag bus carries each bit to four partitions and ``test_mode`` reaches all eight, over up to 180 µm of wire from one buffer: the top's ECO gives every data net over 256 ps at SS repeaters that keep its loads within 80 µm of their driver (212 repeaters on 123 nets in run saloum_top_9, ``test_mode`` among them), and a slew stage after it swaps the threshold voltage of drivers still over 304 ps. In run saloum_top_9 one partition pin stays over the limit: ``u_lane0/cfg_data[19]``, 346.9 ps at SS, behind a buffer 152 µm away (open in ``signoff/pending``). A chip that drives the partition from elsewhere keeps each input pin under 320 ps at SS.
+
 .. list-table::
    :header-rows: 1
 
@@ -572,7 +574,7 @@ A partition holds 2,330 scan flip-flops and the top 11,183, a count that the reb
 Measured figures
 ----------------
 
-The top figures come from the top built on the signed-off partition with the ``scan_clk`` twin trunk, the min and shift views of the partition and its ECO, with the stage inputs of commit 19eaa88 (run saloum_top_8, whose sign-off run gave ``SIGNOFF OPEN saloum`` with the lag bus slew as its one open item), except where run saloum_top_7 (the same build at its global route), saloum_top_3 (the rebuilt top on the earlier partition of run saloum_lane_signoff_4) or saloum_top_2 (the first routed top) is named. The partition figures come from its signed-off build of commit 6ae03a5 (run saloum_lane_signoff_5). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
+The top figures come from the top built on the signed-off partition with the ``scan_clk`` twin trunk, the min and shift views of the partition and its ECO, with the stage inputs of commit 19eaa88 (run saloum_top_8, whose sign-off run gave ``SIGNOFF OPEN saloum`` with the lag bus slew as its one open item), or where a row names run saloum_top_9, from the same top built again from its ECO with the stage inputs of commit dc4f291 (repeaters on slow data nets, hold margin at the partition pins, the slew stage), except where run saloum_top_7 (the same build at its global route), saloum_top_3 (the rebuilt top on the earlier partition of run saloum_lane_signoff_4) or saloum_top_2 (the first routed top) is named. The partition figures come from its signed-off build of commit 6ae03a5 (run saloum_lane_signoff_5). Every clock figure is at SS with the late derate and offsets taken out. The top's timing figures include the SRAM paths, which rest on the typical-only SRAM view, so a figure whose worst path starts or ends at an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +619,8 @@ The top figures come from the top built on the signed-off partition with the ``s
      - met at every corner, +2.0 ps at FF (``scan_in[81]`` into a chain head of ``g_slice[5].u_err_packer``)
      - saloum_top_8
    * - flat timing across the hierarchy, between register and SRAM pins
-     - ``func``: setup +6.6 ps at SS, hold +17.5 ps at SS and −0.8 ps at FF (5 partition outputs into top registers); ``shift``: hold +17.5 ps at SS and −0.6 ps at FF (1 top register into a partition). On the top of run saloum_top_6, before the min and shift views and the ``scan_clk`` twin trunk: −7.3 ps in ``func`` and −94.9 ps in ``shift`` (681 endpoints at SS)
-     - saloum_top_8
+     - ``func``: setup +6.4 ps at SS, hold +17.5 ps at SS and −1.9 ps at FF (2 partition outputs into top registers); ``shift``: hold +17.5 ps at SS and +3.8 ps at FF. On the top of run saloum_top_8: −0.8 ps in ``func`` (5) and −0.6 ps in ``shift`` (1); on the top of run saloum_top_6, before the min and shift views and the ``scan_clk`` twin trunk: −7.3 ps in ``func`` and −94.9 ps in ``shift`` (681 endpoints at SS)
+     - saloum_top_9
    * - top, worst SRAM path setup slack at SS beyond the derate (at least 100 ps)
      - 497.4 ps, estimate
      - saloum_top_8

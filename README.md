@@ -6,11 +6,11 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed partition](runs/saloum_lane_route.png)
 
-The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and again on the same GDS at 07530dd, where its ECO and view stages ran again for changed scripts and gave the same database (record saloum_lane_signoff_6), and again at 0234576 after the views took an input transition limit (record saloum_lane_signoff_7); every own check of the partition passed on that database (records saloum_lane_signoff_5 and saloum_top_8). The top `saloum` is not signed off. Its sign-off run on its build with the stage inputs of 19eaa88 (record saloum_top_8) gives `SIGNOFF OPEN saloum`: 29 checks pass, slack in both modes at every corner among them (setup +2.95 ps at SS, hold +1.97 ps), IR drop (0.79% VDD, 1.03% VSS), LVS, DRC in the deck's windows, routing, clocks, power and the levels check on the partition's run, and one item is open, the slew of five lag bus drivers at SS (up to 379.2 ps against 320), each a small buffer driving one bit to four partitions over about 180 µm of wire; with the partition views of commit 920655b, which give the partitions' input pins the libraries' slew limit, 191 partition pins read over it too (record saloum_top_8), and the top has not been built again on those views. Two of the project's own checks fail on that top: flat timing across the hierarchy misses hold at FF by 0.8 ps in func (5 endpoints) and 0.6 ps in shift (1), where it missed by 7.3 ps and 94.9 ps on the top before (record saloum_top_6), and the scheduled arrivals check finds one SRAM clock pin 25.6 ps early against 25. The ECO of commit 984db43 answers the three: repeaters on data nets over the slew margin at SS, 5 ps more hold margin on paths at the partitions' pins, and the RVT cell for an SRAM clock buffer moved beside its pin; commit c561336 adds a slew stage after the ECO that swaps threshold voltages only. The top's build on them was still running when these figures were written (record saloum_top_9: the shift and func rounds routed with 0 markers, one pin over the slew limit after the shift round, the shift hold round routing), so every top figure below is still that of record saloum_top_8. No `make signoff` has yet run uninterrupted from a clean build folder at one commit, and release 1.0 waits for a signed-off top.
+The design is **not signed off** as a whole. The partition `saloum_lane` is signed off: `signoff run signoff/saloum_lane.toml` gives `SIGNOFF PASS saloum_lane` on its build of commit 6ae03a5 (record saloum_lane_signoff_5), built from an empty build folder with the ECO stage, and again on the same GDS at 07530dd, where its ECO and view stages ran again for changed scripts and gave the same database (record saloum_lane_signoff_6), and again at 0234576 after the views took an input transition limit (record saloum_lane_signoff_7); every own check of the partition passed on that database (records saloum_lane_signoff_5 and saloum_top_8). The top `saloum` is not signed off. It was built again this session on the partition views that carry the libraries' input slew limit, with an ECO that gives slow data nets repeaters, keeps 5 ps more hold margin at the partitions' pins and puts the SRAM clock buffers that it moves on RVT, and a slew stage after it that swaps threshold voltages (record saloum_top_9, stage inputs of commit dc4f291). Its sign-off run (`signoff run signoff/saloum.toml -j 8 --record`, record saloum_top_9) gives `SIGNOFF OPEN saloum`: 28 checks pass, slack in both modes at every corner among them (setup +4.39 ps at SS, hold +5.36 ps at FF), IR drop, LVS, DRC in the deck's windows, routing, clocks, power and levels, and one item is open, the slew of one partition pin at SS (`u_lane0/cfg_data[19]`, 346.9 ps against 320), where the build before had 5 pins over, and 196 with the partition pins' limit. Of the project's own checks run on it, the scheduled arrivals now pass (every group within 20.5 ps), and flat timing passes in shift and misses hold at FF in func by 1.9 ps on two partition outputs into top registers. No `make signoff` has yet run uninterrupted from a clean build folder at one commit, and release 1.0 waits for a signed-off top.
 
 ## Targets
 
-Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit 6ae03a5 (record saloum_lane_signoff_5), whose databases and GDS its build at 07530dd gave again byte for byte (record saloum_lane_signoff_6); the top's from its build with the stage inputs of 19eaa88 on that partition (record saloum_top_8: ECO, finish, views, the sign-off run and the own checks), except where a row names another record.
+Each figure names the run record in `runs/` that made it. The partition's figures come from its build of commit 6ae03a5 (record saloum_lane_signoff_5), whose databases and GDS its build at 07530dd gave again byte for byte (record saloum_lane_signoff_6); the top's rows that name record saloum_top_9 come from its build with the stage inputs of commit dc4f291 on that partition (ECO, slew stage, finish, views, the sign-off checks and own checks listed there), and the rows that name record saloum_top_8 from its earlier build with the stage inputs of 19eaa88, whose figures were not measured again on the new build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -19,21 +19,21 @@ Each figure names the run record in `runs/` that made it. The partition's figure
 | Setup at SS, partition | no negative slack | met, +9.8 ps | saloum_lane_signoff_5 |
 | Hold, partition | no negative slack in func and shift | met in both modes at every corner, +5.7 ps | saloum_lane_signoff_5 |
 | Sample ports under pin timing | 350 ps from the lane_clk pin | met (sign-off slack passes at every corner); +294.9 ps setup at SS and +7.9 ps hold at FF on the earlier partition | saloum_lane_signoff_5, saloum_lane_signoff_4 |
-| Setup and hold, top | no negative slack in func and shift | met in both modes at every corner: setup +2.95 ps at SS, hold +1.97 ps (shift, FF) | saloum_top_8 |
-| Flat timing across the hierarchy | no negative slack, setup and hold at SS and FF | func: setup +6.6 ps and hold +17.5 ps at SS, hold -0.8 ps at FF (5 partition outputs into top registers); shift: hold +17.5 ps at SS and -0.6 ps at FF (1 endpoint); on the top of record saloum_top_6, -7.3 ps in func and -94.9 ps in shift | saloum_top_8 |
+| Setup and hold, top | no negative slack in func and shift | met in both modes at every corner: setup +4.39 ps at SS, hold +5.36 ps at FF | saloum_top_9 |
+| Flat timing across the hierarchy | no negative slack, setup and hold at SS and FF | func: setup +6.4 ps and hold +17.5 ps at SS, hold -1.9 ps at FF (2 partition outputs into top registers); shift: passes, hold +17.5 ps at SS and +3.8 ps at FF; best func figure -0.8 ps (record saloum_top_8) | saloum_top_9 |
 | Search time | at most 17,408 core cycles | 17,028 cycles | bench run test=workload |
-| Placed cells | about 208,000 | 254,144 (8 x 26,487 + 42,248 at the top, routed; taps and fill not counted, the top has 8,150 taps) | saloum_lane_signoff_5, saloum_top_8 |
-| Utilization, routed | 58% partition, 52% top | 56.37% partition, 49.39% top | saloum_lane_signoff_5, saloum_top_8 |
-| SLVT share | at most 25% | 6.67% partition, 1.12% top | saloum_lane_signoff_5, saloum_top_8 |
-| Hold buffers | under 8% partition, 10% top | 5.52% partition, 1.83% top | saloum_lane_signoff_5, saloum_top_8 |
+| Placed cells | about 208,000 | 254,544 (8 x 26,487 + 42,648 at the top, routed; taps and fill not counted) | saloum_lane_signoff_5, saloum_top_9 |
+| Utilization, routed | 58% partition, 52% top | 56.37% partition, 49.51% top | saloum_lane_signoff_5, saloum_top_9 |
+| SLVT share | at most 25% | 6.67% partition, 1.13% top | saloum_lane_signoff_5, saloum_top_9 |
+| Hold buffers | under 8% partition, 10% top | 5.52% partition, 2.02% top (1,934) | saloum_lane_signoff_5, saloum_top_9 |
 | core_clk inside a partition | 230 ps, skew 80 ps | 205.6 ps, skew 53.3 ps | saloum_lane_signoff_5 |
 | lane_clk | 270 ps from the partition pin, 350 ps from the top port | 218.0 ps; 233.1 ps flat from the port | saloum_lane_signoff_5, saloum_top_8 |
-| core_clk at the partition pins | 310 ps, spread 50 ps | 289.8 ps routed, spread 4.5 ps | saloum_top_8 |
+| core_clk at the partition pins | 310 ps, spread 50 ps | 288.6 ps routed, spread 4.1 ps; top registers 507.9 ps, skew 94.1 ps | saloum_top_9 |
 | core_clk flat | 600 ps, skew 100 ps | 492.5 ps, skew 89.9 ps | saloum_top_8 |
-| Scheduled offsets | routed arrivals within 25 ps | partition within 19.9 ps; top: g_slice[6].u_cov_memory 25.6 ps early, the other 16 groups within 24.7 ps (the lag bus registers 22.1 ps) | saloum_lane_signoff_5, saloum_top_8 |
-| SRAM setup slack (L14) | at least 100 ps at SS | 497.4 ps | saloum_top_8 |
+| Scheduled offsets | routed arrivals within 25 ps | partition within 19.9 ps; top within 20.5 ps (the lag bus registers; the SRAM groups within 19.6 ps) | saloum_lane_signoff_5, saloum_top_9 |
+| SRAM setup slack (L14) | at least 100 ps at SS | 492.8 ps | saloum_top_9 |
 | Router markers | 0 | partition 0, top 0 | saloum_lane_signoff_5, saloum_top_8 |
-| Slew | at most 320 ps (the library limit) at every corner | partition met; top: 5 lag bus drivers over at SS, up to 379.2 ps, met at TT and FF; partition input pins, which that run did not read, up to 666.9 ps at SS (196 pins over with the views of 920655b) | saloum_lane_signoff_5, saloum_top_8 |
+| Slew | at most 320 ps (the library limit) at every corner | partition met; top: 1 pin over at SS, `u_lane0/cfg_data[19]` 346.9 ps (a net lengthened by the ECO's full routes), met at TT and FF; 5 pins over in record saloum_top_8, 196 with the partition pins' limit | saloum_lane_signoff_5, saloum_top_9 |
 | Static IR drop | 1% partition, 2% top | 0.79% partition; top 0.79% VDD, 1.03% VSS | saloum_lane_signoff_5, saloum_top_8 |
 | Elastic-buffer drift without a flag | plus and minus 3 ns (plan review) | at least 1 ns late and 2 ns early by derivation | specification, section Elastic buffer |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_5, saloum_top_8 |
@@ -73,6 +73,6 @@ The RTL was frozen at commit ec438e8. One change followed, fe1e2f1, which feeds 
 
 Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve sign-off runs and the bank-limit test, all passing), constraints of both levels and modes, the outline of both levels from the routed areas, the west port strip, the top's grid clear of the partition pin edges with a supply pin on every M7 strap, the planned clock trunks of the top, routing, GDS and views of both levels, the flat clock tree check, the reset crossings, the SRAM slack check, scan entry from func under reset on the partition netlist, the ECO stage as a scripted make target (each repair round routed before the next, slow clock leaves split, nets named like instances renamed), the partition: signed off with every own check passing (record saloum_lane_signoff_5), and at the top, on its build of record saloum_top_8: setup and hold in both modes at every corner, IR drop on both nets, clocks, LVS, DRC, routing and power in its sign-off run, the partition views with min and shift models, the `scan_clk` twin of the partition trunk, and the top's clock tree, flat clock tree, SRAM slack, utilization, hold-buffer, SLVT, floorplan, scan shift and reset checks.
 
-Open, each in `signoff/pending` with its figure and cause (record saloum_top_8): the slew of five lag bus drivers at SS (`saloum:electrical:slew/*`, the only item open in the top's sign-off run): each drives one bit to four partitions over about 180 µm of wire; they were over the limit already at the end of the global route stage, whose slew repair runs before its hold repair and second global route, and the partitions' input pins carry no transition limit in their views, so no repair sees the far ends; a larger driver alone leaves the far pin at 314 ps (estimate), so the fix is a repeater on each such bit. Beyond what that run read, the partitions' input pins see up to 622.8 ps on the lag bus and 666.9 ps on the `test_mode` broadcast at SS, since the partition views gave those pins no transition limit; flat timing, which times the partitions with these slews, passes setup. Since commit 920655b the views carry the libraries' 320 ps on every input pin, and with them this top reads 196 pins over the limit at SS in func (191 partition pins); the top has not been built again on them. Flat timing (`flat_timing`): hold at FF misses by 0.8 ps in func and 0.6 ps in shift on partition edges, where the top's ECO, timing the partitions through their views, read +2.5 and +0.6 ps; the flat clock reaches the partitions' registers a few picoseconds sooner than the views say, and the routes after the last hold repair spend the rest of the top's 6 ps hold margin. Scheduled arrivals at the top (`top_scheduled_arrivals`): `g_slice[6].u_cov_memory` 25.6 ps early against 25, with two more SRAM groups at 24.6 and 24.7 ps, the three whose branch driver the ECO moved beside the SRAM clock pin for clock slew after the clock stage had built them within 9.1 ps. The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. DRT-1231 stops the incremental route of every top ECO round, which is then routed in full (60 to 108 minutes a round; record saloum_top_9: three more rounds, each stopped at a register that the round had not touched). Inside the ECO, the hold buffers of each round keep their output nets' names equal to their own, so the extractions after the first round read 71 such nets as instance pins and time them without their wires (record saloum_top_9); `finish` renames them before the final extraction. The hold repair loop legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: a full run takes about seven hours here, longer than a working session, so it is resumed by content hash; release 1.0 waits for it.
+Open, each in `signoff/pending` with its figure and cause (record saloum_top_9): the slew of one partition pin at SS (`saloum:electrical:slew/*`), `u_lane0/cfg_data[19]` at 346.9 ps, a net that read 246.2 ps before the ECO, under the margin at which its first round gives repeaters, and that the full routes of the three rounds lengthened; the slew stage after the ECO only swaps threshold voltages, since any added cell needs a route, and every route of this top meets DRT-1231 and is routed in full. Flat timing (`flat_timing`): hold at FF in func misses by 1.9 ps on two partition outputs into top registers, where the ECO read +3.8 ps through the partition's min views; three attempts (min views, shift views with the `scan_clk` twin trunk, 5 ps more margin at the partition pins) have missed it, the best figure -0.8 ps (record saloum_top_8); the flat clock reaches the partitions' registers a few picoseconds sooner than the views say, and the full routes after the last hold repair spend the margin. The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. DRT-1231 stops the incremental route of every top ECO round, which is then routed in full (about 55 to 100 minutes a round; record saloum_top_9: three more rounds, each stopped at a register that the round had not touched); the cause is not found. Inside the ECO, the hold buffers of each round keep their output nets' names equal to their own, so the extractions after the first round read 71 such nets as instance pins and time them without their wires (record saloum_top_9); `finish` renames them before the final extraction. The hold repair loop legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit: a full run takes about eight hours here, longer than a working session, so it is resumed by content hash; release 1.0 waits for it.
 
 Build notes: the partition's build and sign-off are described in runs/saloum_lane_signoff_5.rst. Its ECO stage was built again at commits f380776, a1c0afb and 57a6751, each of which changed the ECO script, and gave a byte-identical database each time, so every later partition stage is still the one of 6ae03a5. Its sign-off run was made in a separate checkout of a3a6d46, where the locked limits are not beside the checkout, so its lock check was not applicable; `signoff run ... --only lock` passes at both levels in the project's checkout. The top's figures come from its build with `SKIP_PARTITION=1` on the signed-off partition: every stage of that build has the input hashes of 19eaa88, since make resumed it by content hash; its stages up to the placement were built in the runs of runs/saloum_top_6.rst, the clock stage to detailed routing at 07530dd (runs/saloum_top_7.rst), and the ECO, finish, GDS and views in runs/saloum_top_8.rst, with its sign-off run and own checks; the earlier builds are in runs/saloum_top_3.rst to runs/saloum_top_6.rst and runs/saloum_top_clock_roots.rst. The partition's shift hold, global route and ECO stages were built again at 04059c6 and 635509c, and its ECO in three stages at 65542f6, whose scripts changed: the shift hold database differs in its bytes from the copy kept of the earlier build, but the global route and ECO databases came out byte-identical, so every later partition stage is still the one of its sign-off. The partition's ECO and views were built again at 07530dd for the ECO and view scripts of da25e79 and c50e6f0: the ECO database came out byte-identical again and the func views too (record saloum_lane_signoff_6). No stage hash was written by hand.
