@@ -129,7 +129,7 @@ Sign-off run
 
 Slack passes in both modes at every corner: setup +4.386 ps at SS in func, hold +5.356 ps at FF (func and shift), from sign-off's own timing reports. The one item open is the slew of ``u_lane0/cfg_data[19]`` above (5 pins in record saloum_top_8). With ``--record`` the run wrote its figures to ``runs/signoff.csv`` and did not compare them, so its record check is not applicable here.
 
-Own checks on the final database (``make signoff-own``'s commands for the top, run one by one): hold-buffer area 2.02% (1,934 buffers), pass; utilization 49.51% (channels at most 4.674 um), pass; SLVT share 1.13%, pass. Clock tree, top (``scripts/check_clock_tree.tcl``): core_clk 507.9 ps, skew 94.1 ps (limit 100); at the partition pins 288.6 ps, spread 4.1 ps; acq_clk pins 281.9 ps, spread 10.5 ps; lane clocks 35.7 to 35.8 ps at the pins; pass. SRAM setup slack: 16 SRAMs, at least 492.8 ps, pass. Not run on this build: the flat clock tree, scan shift, scan entry and reset checks.
+Own checks on the final database (``make signoff-own``'s commands for the top, run one by one): hold-buffer area 2.02% (1,934 buffers), pass; utilization 49.51% (channels at most 4.674 um), pass; SLVT share 1.13%, pass. Clock tree, top (``scripts/check_clock_tree.tcl``): core_clk 507.9 ps, skew 94.1 ps (limit 100); at the partition pins 288.6 ps, spread 4.1 ps; acq_clk pins 281.9 ps, spread 10.5 ps; lane clocks 35.7 to 35.8 ps at the pins; pass. SRAM setup slack: 16 SRAMs, at least 492.8 ps, pass. Scan shift (``scripts/scan_shift_sim.sh`` on the top's netlist with the eight partitions' netlists): 88 chains of up to 532 flip-flops, pass. Not run on this build: the flat clock tree, scan entry and reset checks. The layout picture ``runs/saloum_route.png`` is drawn from this build's GDS (``scripts/layout_picture.py``).
 
 Flat hold. The ECO read +3.8 ps at FF on ``dump_data_q[16]`` through the partition's min view, and flat timing reads 5.7 ps less, where record saloum_top_8 had a gap of 3.3 ps on the same kind of path; the 11 ps that the func round's repair kept on the partition edges was spent by the two full routes that followed it (the func round's and the shift hold round's), and the gap was larger than the 5 ps added. The shift misses at the partition edges are gone.
 
