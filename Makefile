@@ -217,6 +217,8 @@ signoff-own: signoff-build
 	$(call check,scheduled arrivals saloum_lane,ODB_FILE=$(LANE)/final.odb SDC_FILE=constraints/saloum_lane_func.sdc SCOPE=top SPEF=$(LANE)/final.spef SCHEDULE=constraints/saloum_lane_skew_schedule.csv $(OPENROAD) scripts/check_scheduled_arrivals.tcl)
 	$(call check,scheduled arrivals saloum,ODB_FILE=$(TOP)/final.odb SDC_FILE=constraints/saloum_func.sdc SCOPE=top SPEF=$(TOP)/final.spef SCHEDULE=constraints/saloum_skew_schedule.csv $(OPENROAD) scripts/check_scheduled_arrivals.tcl)
 	$(call check,sram slack saloum,ODB_FILE=$(TOP)/final.odb SDC_FILE=constraints/saloum_func.sdc SPEF=$(TOP)/final.spef $(OPENROAD) scripts/check_sram_slack.tcl)
+	$(call check,pin metal saloum_lane,$${PYTHON_EXE:-python3} scripts/check_pin_metal.py $(LANE)/final.gds saloum_lane)
+	$(call check,pin metal saloum,$${PYTHON_EXE:-python3} scripts/check_pin_metal.py $(TOP)/final.gds saloum)
 	$(call check,floorplan saloum_lane,BUILD=$(LANE) LEVEL=saloum_lane ODB=$(LANE)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,floorplan saloum,BUILD=$(TOP) LEVEL=saloum ODB=$(TOP)/cts.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,flat timing,KIT=$(TOP)/kit TOP=saloum NETLISTS="$(TOP)/final.v $(LANE)/final.v" MODES="func=constraints/saloum_func.sdc$(comma)constraints/saloum_flat_func.sdc shift=constraints/saloum_shift.sdc" TOP_SPEF_SS=$(TOP)/final.spef TOP_SPEF_FF=$(TOP)/final.spef PARTITION_SPEF_SS=$(LANE)/final.spef PARTITION_SPEF_FF=$(LANE)/final.spef sta -exit scripts/flat_timing.tcl)

@@ -19,7 +19,7 @@ Hand-off views
      - Content
      - Stage in the manifest
    * - ``LEVEL.gds``
-     - The layout, streamed from the routed DEF with the cell layouts and, at the top, the partition layout. The SRAM macros are empty cells because the PDK has no layout for them, so they must be replaced by the memory layouts at chip assembly.
+     - The layout, streamed from the routed DEF with the cell layouts and, at the top, the partition layout. The SRAM macros are empty cells because the PDK has no layout for them, so they must be replaced by the memory layouts at chip assembly. Each pin shape of the level is drawn on its metal's drawing layer (datatype 0) as well as on the pin purpose (datatype 251), since the routers of both levels end their wires on a pin's shape: a partition pin drawn on the pin purpose alone would join the partition's wire and the top's only through that marker shape (``scripts/check_pin_metal.py``, run by ``make signoff``).
      - ``gds``
    * - ``LEVEL.lef``
      - Abstract with the outline, the signal pins, the supply pins (M6 in the partition, M7 at the top) and an obstruction over each layer that the level uses.

@@ -152,6 +152,17 @@ expect xcheck_stub fail env RTL_FILES="rtl/saloum_pkg.sv $cases/reset_stub.sv" s
 expect xcheck_rtl pass scripts/reset_xcheck.sh
 expect xcheck_short_reset fail env RESET_NS=1 scripts/reset_xcheck.sh
 
+# pins as drawn metal: the stock flow's GDS of gcd has its port shapes on the pin purpose alone, the project's stream
+# (flow/gds.py) of the same DEF draws them on their metal
+PYTHON=${PYTHON_EXE:-python3}
+platform=$FLOW_HOME/platforms/asap7
+expect pins_stock fail $PYTHON scripts/check_pin_metal.py $gcd/6_final.gds gcd
+klayout -zz -r flow/gds.py -rd top=gcd -rd def_file=$gcd/6_final.def -rd out=$work/gcd_pins.gds \
+  -rd lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+  -rd streams="$platform/gds/asap7sc7p5t_28_R_220121a.gds" > $work/gcd_pins_stream.log 2>&1
+expect pins_drawn pass $PYTHON scripts/check_pin_metal.py $work/gcd_pins.gds gcd
+expect pins_no_cell error $PYTHON scripts/check_pin_metal.py $work/gcd_pins.gds saloum
+
 echo
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
