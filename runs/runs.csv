@@ -49,3 +49,5 @@ saloum_top_9,saloum,eco,4.4,,3.8,,0,
 saloum_top_9,saloum,signoff,4.4,,5.4,,0,6990.7
 saloum_top_10,saloum,eco_slew,3.8,,3.0,,2,6992.2
 saloum_top_10,saloum,signoff,3.8,,3.0,,2,6992.2
+saloum_lane_signoff_8,saloum_lane,signoff,9.8,,5.7,,0,3349.2
+saloum_top_11,saloum,signoff,3.8,,3.0,,2,6992.2
