@@ -38,6 +38,19 @@ Sign-off
 ``SIGNOFF PASS saloum: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`` (116 minutes).
 
 * drc PASS, 3 of 3 items, on 160 of the die's 800 windows (the SRAMs black boxes taken as their LEF pins; 68,155 markers in 15 rules that stock blocks break too, not judged); lvs PASS, 7 of 7 items; macros and levels PASS, on the partition's run of record saloum_lane_signoff_8.
+* IR drop 0.788% on VDD and 1.019% on VSS (limit 2%); mutants 27 of 30 caught (90%), control 16 of 20 (80%); coverage 98.97% of lines and 98.47% of branches; clock slew 51.3 ps at TT at most (limit 60).
 * Figures, those of record saloum_top_10: setup slack +3.847 ps, hold slack +3.020 ps, power 166.24 mW, die 79,624 um2, cell area 6,992.2 um2, wire 489,880 um, 53,978 timed endpoints, 10 exceptions. ``runs/signoff.csv`` was written again by ``--record`` and did not change.
 
-Own checks on this build: the pin metal checks above; the others are those of record saloum_top_10, on the same database.
+Own checks
+----------
+
+Run with the commands of ``make signoff-own`` on this build and the partition's (the checks that record saloum_top_10 did not run, and the pin metal checks on the new GDS), from 02:45 to 03:47:
+
+* clock tree flat (``scripts/check_clock_tree.tcl``, ``SCOPE=flat``, both netlists and SPEFs, the flat schedule): PASS; core_clk 506.7 ps at most (limit 600), mean 456.5 ps, skew 88.7 ps (limit 100), 20,987 sinks; lane_clk0 to lane_clk7 231.5 to 231.6 ps (limit 350), skew 30.3 ps; acq_clk 416.0 ps, skew 45.3 ps; 2,296 scheduled sinks in 57 groups;
+* scan shift of the partition: PASS, 8 chains, the longest 325;
+* scan entry from func of the partition: PASS;
+* scan shift of the top with its partitions' netlists: PASS, 88 chains, the longest 532 (41 minutes in Icarus);
+* reset x-check: PASS, 0 unknown samples;
+* pin metal of both levels: PASS, 565 and 3,026 pin shapes on drawn metal.
+
+The other own checks are those of record saloum_top_10, on the same database.

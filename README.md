@@ -25,17 +25,17 @@ Each figure names the run record in `runs/` that made it. The partition's figure
 | SLVT share | at most 25% | 6.67% partition, 1.13% top | saloum_lane_signoff_5, saloum_top_10 |
 | Hold buffers | under 8% partition, 10% top | 5.52% partition, 2.03% top (1,948) | saloum_lane_signoff_5, saloum_top_10 |
 | core_clk inside a partition | 230 ps, skew 80 ps | 205.6 ps, skew 53.3 ps | saloum_lane_signoff_5 |
-| lane_clk | 270 ps from the partition pin, 350 ps from the top port | 218.0 ps; 233.1 ps flat from the port | saloum_lane_signoff_5, saloum_top_8 |
+| lane_clk | 270 ps from the partition pin, 350 ps from the top port | 218.0 ps; 231.6 ps flat from the port (233.1 ps in record saloum_top_8) | saloum_lane_signoff_5, saloum_top_11 |
 | core_clk at the partition pins | 310 ps, spread 50 ps | 287.9 ps routed, spread 7.6 ps; top registers 506.7 ps, skew 88.7 ps | saloum_top_10 |
-| core_clk flat | 600 ps, skew 100 ps | 492.5 ps, skew 89.9 ps | saloum_top_8 |
+| core_clk flat | 600 ps, skew 100 ps | 506.7 ps, skew 88.7 ps (492.5 ps, skew 89.9 ps in record saloum_top_8) | saloum_top_11 |
 | Scheduled offsets | routed arrivals within 25 ps | partition within 19.9 ps; top within 23.5 ps (20.5 ps in record saloum_top_9) | saloum_lane_signoff_5, saloum_top_10 |
 | SRAM setup slack (L14) | at least 100 ps at SS | 492.1 ps | saloum_top_10 |
 | Router markers | 0 | partition 0; top 2 (two M6 shorts at a partition's pin edge, left by the late stage's route in full), 0 in records saloum_top_8 and saloum_top_9 | saloum_lane_signoff_5, saloum_top_10 |
 | Slew | at most 320 ps (the library limit) at every corner | met at both levels (sign-off's electrical check on the top with the late stages; worst 313.6 ps at SS on the flow's timing); 1 pin over in record saloum_top_9, 5 in saloum_top_8 | saloum_lane_signoff_5, saloum_top_10 |
 | Pins on mask metal | every pin shape on drawn metal, no partition pin joined only through the pin purpose | 0 of 565 partition and 0 of 3,026 top pin shapes uncovered; 0 of 4,520 placed partition pins joined only through the pin purpose (4,376 on the GDS of record saloum_top_10) | saloum_lane_signoff_8, saloum_top_11 |
-| Static IR drop | 1% partition, 2% top | 0.79% partition; top 0.79% VDD, 1.03% VSS | saloum_lane_signoff_5, saloum_top_8 |
+| Static IR drop | 1% partition, 2% top | 0.79% partition; top 0.79% VDD, 1.02% VSS | saloum_lane_signoff_5, saloum_top_11 |
 | Elastic-buffer drift without a flag | plus and minus 3 ns (plan review) | at least 1 ns late and 2 ns early by derivation | specification, section Elastic buffer |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_5, saloum_top_8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 27 of 30, 16 of 20 | saloum_lane_signoff_5, saloum_top_11 |
 | Coverage | 90% of lines and branches | passes at both levels | saloum_lane_signoff_5, saloum_top_8 |
 
 ## Tools
