@@ -54,3 +54,8 @@ Run with the commands of ``make signoff-own`` on this build and the partition's 
 * pin metal of both levels: PASS, 565 and 3,026 pin shapes on drawn metal.
 
 The other own checks are those of record saloum_top_10, on the same database.
+
+Layout pictures
+---------------
+
+``runs/saloum_route.png`` and ``runs/saloum_lane_route.png`` are drawn again, from the routed DEF of this build and the partition's, by the rewritten ``scripts/layout_picture.py`` (``$PYTHON_EXE scripts/layout_picture.py build/saloum/final.def runs/saloum_route.png build/saloum_lane/final.def``, and the partition's DEF alone): the GDS drawn with its own layers showed the supply straps and fill over the whole floor plan. It drew 41,167 logic cells at the top and 210,400 inside the partitions (8 x 26,300), 16 SRAMs, 237 clock trunk, branch and tap cells and 1,262 clock tree buffers at the top.

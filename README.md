@@ -4,6 +4,8 @@ Saloum-LJC is the eight-lane skew and jitter correlator of a compliance-oscillos
 
 ![routed top](runs/saloum_route.png)
 
+The routed top (record saloum_top_11), drawn from its placement by `scripts/layout_picture.py`: the eight partitions in blue with their own cells, the SRAMs in purple, logic cells in grey, the clock trunks, branches and band taps in yellow and the tree's buffers in orange; fill, decap and taps are left out, so the channels between the partitions show dark.
+
 Sign-off is the installed `signoff` command; only `SIGNOFF PASS` counts. The partition `saloum_lane` is signed off: `SIGNOFF PASS saloum_lane` on its build with its pins drawn as metal in its GDS (record saloum_lane_signoff_8, commit 0bd6eaa). The top `saloum` gives `SIGNOFF PASS saloum` on a kept build (record saloum_top_11, GDS of 0bd6eaa on the database of record saloum_top_10), but that build is not one `make signoff` at one commit, so **the design is not yet released as signed off**: release 1.0 waits for the clean build, which stands at the top's ECO. Open items, each in `signoff/pending`: two router markers of the top's late route (`route_markers`) and the plan review's plus and minus 3 ns of drift (`drift_review`, a listed miss). The figures below come from commits 6ae03a5 (partition database), 8c07958 (the top's late stages) and 0bd6eaa (both GDS streams), as each row's record says.
 
 ## Targets
@@ -61,7 +63,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only `
 | `scripts/test_checks.sh` | Shows each own check failing on a bad input |
 | `$PYTHON_EXE scripts/check_pin_metal.py GDS CELL` | Every pin shape of a level and of its partitions lies on drawn metal (run by `make signoff`) |
 | `$PYTHON_EXE scripts/report_pin_joins.py GDS saloum_lane` | Counts the placed partition pins whose drawn metal falls in two or more pieces, joined only through the pin purpose |
-| `scripts/layout_picture.py GDS PNG` | The layout picture of a level, as committed in `runs/` |
+| `$PYTHON_EXE scripts/layout_picture.py LEVEL.def PNG [PARTITION.def]` | The layout picture of a level from its routed DEF, as committed in `runs/`; the top's with `build/saloum_lane/final.def` draws the partitions' cells too |
 
 `build/` may be a link to a cache folder. A stage is rebuilt when the content of its inputs changes.
 
