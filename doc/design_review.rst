@@ -141,7 +141,7 @@ Second review
    * - S1
      - The sample ports were to be signed off against the mean clock arrival at the registers, while each digitizer forwards ``lane_clkN`` with its samples. The real hold check runs from the clock at the port through the whole lane tree, so a failing hold of about that insertion would pass.
      - high
-     - The sample ports are timed against ``lane_clkN`` at its pin, and the sample registers sit on an early branch to keep the hold repair small (specification, section Sample ports). Both levels and the locked top limit now time them from the plain ``lane_clkN`` at every corner.
+     - The sample ports are timed against ``lane_clkN`` at its pin, and hold at FF is met by a chain of buffers ahead of each sample register, about 15 BUFx2 adding about 160 ps at FF on a sample-register hold of −170.4 ps before repair (record saloum_lane_route); there is no early branch (specification, section Sample ports). Both levels and the locked top limit now time them from the plain ``lane_clkN`` at every corner.
      - Sign-off timing of the partition under pin timing (record Resized partition and its fourth sign-off run): no sample port misses hold at any corner, +7.9 ps at FF read in OpenSTA on the same layout. The hold-buffer area script reads 5.79%
    * - S2
      - A lane that stopped delivering words during a capture had no defined outcome.

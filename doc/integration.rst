@@ -162,7 +162,7 @@ The partition's timing assumes a BUFx4 at each input, and its views give every i
      - west
      - M4, M6
      - ``lane_clk``
-     - input 350 ps plus the strip's data-minus-clock buffer delay, which stays at 0 until a routed top measures it
+     - input 350 ps plus the strip's data-minus-clock buffer delay, taken as 0; the top's sign-off times the sample ports through the strip
      - ``lane_clk`` at the pin
    * - ``lane_clk``, ``lane_rst_n``
      - west, ``lane_clk`` at mid-height

@@ -88,7 +88,7 @@ Top-level ports
      - out
      - 1
      - ``core_clk``
-     - Low in core reset and while a command waits
+     - Low in core reset. High while beats are dropped after a core reset and for the beats after the first of a packet. A first beat is taken at the earliest in the cycle after it is first presented, and not while its command waits
    * - ``m_axis_tdata``
      - out
      - 64
@@ -135,7 +135,7 @@ Commands arrive as AXI4-Stream packets on ``s_axis``. Every command is one beat,
    * - ``[63:60]``
      - opcode
    * - ``[59:56]``
-     - lane (``CONFIG``, ``READ_COV``, ``READ_BLOCK``, ``READ_CONFIG``), otherwise ignored
+     - lane (``CONFIG``, ``READ_COV``, ``READ_BLOCK``, ``READ_CONFIG``), otherwise ignored. ``READ_COV``, ``READ_BLOCK`` and ``READ_CONFIG`` use bits ``[58:56]`` of it
    * - ``[55:0]``
      - configuration word (``CONFIG``), otherwise ignored
 
@@ -171,7 +171,7 @@ Commands arrive as AXI4-Stream packets on ``s_axis``. Every command is one beat,
      - ``CLEAR``
      - yes
      - none
-     - Zeroes every covariance sum, the bank overflow flags, the peaks and the search count.
+     - Zeroes every covariance sum, the bank overflow flags, the peaks and the search count. A ``STATUS`` accepted after a ``CLEAR`` reads these fields as 0.
    * - 5
      - ``STATUS``
      - no
@@ -196,7 +196,7 @@ Commands arrive as AXI4-Stream packets on ``s_axis``. Every command is one beat,
      - ``READ_CONFIG``
      - no
      - configuration
-     - Reads the configuration word of the lane.
+     - Reads the last word written to the lane, or the reset word after a core reset.
    * - 10 to 15
      - 
      - no
@@ -206,7 +206,7 @@ Commands arrive as AXI4-Stream packets on ``s_axis``. Every command is one beat,
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-The engine (capture, search, clear and the three bulk reads) runs one command at a time. A command that uses the engine while it is busy waits with ``s_axis_tready`` low until the engine is idle, and commands behind it wait too. A command that returns a result packet also waits while a result packet is in progress or queued on ``m_axis``. ``NOP``, ``CONFIG`` and ``STATUS`` never wait for the engine, so configuration can be written and status read during a capture or search. A bulk read therefore never meets a dump, a capture or a clear of the same memory.
+The engine (capture, search, clear and the three bulk reads) runs one command at a time. A command that uses the engine while it is busy waits with ``s_axis_tready`` low until the engine is idle, and commands behind it wait too. A command that returns a result packet also waits while a result packet is in progress or queued on ``m_axis``. ``NOP``, ``CONFIG`` and ``STATUS`` never wait for the engine, so configuration can be written and status read during a capture or search. A bulk read therefore never meets a dump, a capture or a clear of the same memory. With ``m_axis`` free and no packet queued, the header of a result packet other than done is first valid at the fourth rising edge after the one that accepts its command beat.
 
 The search's done packet is queued when the search ends and is sent after the packet in progress, ahead of any later response. Packets are never interleaved. Back-pressure on ``m_axis`` (``m_axis_tready`` low) holds the current beat, and a bulk read stalls its memory reads behind it without losing or repeating a word. Back-pressure slows neither a capture nor a search, because only the done packet of a search waits for ``m_axis``.
 
@@ -246,7 +246,7 @@ Configuration word
 Result packets
 --------------
 
-The first beat of every result packet is a header whose bits ``[63:60]`` repeat the opcode and bits ``[59:56]`` the lane of the command. ``tlast`` is set on the last beat. Sums are signed two's complement, sign-extended to 64 bits.
+The first beat of every result packet is a header whose bits ``[63:60]`` repeat the opcode and bits ``[59:56]`` repeat bits ``[59:56]`` of the command beat, of the ``SEARCH`` for a done packet. ``tlast`` is set on the last beat. Sums are signed two's complement, sign-extended to 64 bits in a covariance beat. A peak beat's bits ``[63:53]`` are 0.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,7 @@ The first beat of every result packet is a header whose bits ``[63:60]`` repeat 
      - 0
      - ``[55:0]`` the lane's configuration word
 
-Bits not named are 0. Block valid is cleared when a capture starts and set when it ends, so it reads 0 during a capture. The search count rises only for a search that had a captured block, and the peaks and the search count change when the search ends. The edge count is a 16-bit count of kept crossings that wraps and restarts at a lane reset. Overflow and underflow are sticky until either reset of the lane. The buffer level is the read side's synchronized occupancy, 0 to 8.
+Bits not named are 0. Block valid is cleared when a capture starts and set when it ends, so it reads 0 during a capture. During a capture the invalid flags are those of the previous block and the recorded level that of the block being captured. The search count rises only for a search that had a captured block, and it changes when the search ends. Peak beats read 0 while the peaks are not valid. The edge count is a 16-bit count of kept crossings that wraps and restarts at a lane reset. Overflow and underflow are sticky until either reset of the lane. The buffer level is the read side's synchronized occupancy, 0 to 8. With no drift since the last reset it reads 1 to 3.
 
 Timing-error word
 -----------------
@@ -298,7 +298,7 @@ The loop is second order with power-of-two gains. With all arithmetic modulo 2\ 
 * the proportional term in cycle n + 6 is ``-(E(n) << kp_shift)``,
 * the phase in cycle n + 7 is ``P(n+7) = P(n+6) + F(n+6) - (E(n) << kp_shift)``.
 
-A lane reset sets ``P`` to 0, ``F`` to ``nominal_freq`` and the pipeline to no crossings. Each configuration transfer into the lane sets ``F`` to the new ``nominal_freq`` and leaves ``P`` alone. In the cycle in which a transfer lands, the new ``nominal_freq`` replaces that cycle's update of ``F``. Each field is used at its own pipeline stage, so the error words of the few cycles around a transfer in traffic can mix old and new values. The path from the sample port to the phase register is eight ``lane_clk`` cycles, and neither it nor the loop delay depends on data, valid gaps or configuration.
+A lane reset sets ``P`` to 0, ``F`` to ``nominal_freq`` and the pipeline to no crossings. Each configuration transfer into the lane sets ``F`` to the new ``nominal_freq`` and leaves ``P`` alone. In the cycle in which a transfer lands, the new ``nominal_freq`` replaces that cycle's update of ``F``. A transfer in traffic takes effect field by field: E(n) takes the threshold of cycle n, ``ui_step`` of cycle n + 2 for its product with k, of n + 3 for its product with bits 5 to 3 of ``frac`` and of n + 4 for bits 2 to 0, and ``kp_shift`` and ``ki_shift`` of cycle n + 5. The path from the sample port to the phase register is eight ``lane_clk`` cycles, and neither it nor the loop delay depends on data, valid gaps or configuration.
 
 Lock is set after 256 consecutive cycles with ``|E| < 32`` and cleared by any cycle with ``|E| >= 32``.
 
@@ -313,9 +313,9 @@ A search adds, for every lane i, lane j and lag l from 0 to 31,
 
     ``S_ij[l] += sum over t = 0..1023 of e_i[t] * e_j[t+l]``
 
-where ``e`` are the signed error words of the captured block and ``e_j[t+l]`` is 0 for ``t + l >= 1024``. Negative lags are the mirrored pairs, ``S_ij[-l] = S_ji[l]``. A 48-bit sum saturates at its limits and sets the overflow flag of bank i. A ``SEARCH`` without a captured block since the last core reset ends at once with a done packet whose block valid bit is 0. A full search ends within 17,408 core cycles, counted from the cycle in which its command beat is accepted to the cycle in which the done packet's beat is first valid.
+where ``e`` are the signed error words of the captured block and ``e_j[t+l]`` is 0 for ``t + l >= 1024``. Negative lags are the mirrored pairs, ``S_ij[-l] = S_ji[l]``. A 48-bit sum saturates at its limits and sets the overflow flag of bank i. A ``SEARCH`` without a captured block since the last core reset ends at once with a done packet whose block valid bit is 0. A full search ends within 17,408 core cycles at the planned size, 34,816 at ``LAGS_PER_PASS`` = 1 and 11,968 at 3 (1,088 cycles per pass), counted from the cycle in which its command beat is accepted to the cycle in which the done packet's beat is first valid.
 
-The peak of a pair (i, j) is the largest ``S_ij[l]`` over l after the search, with the lowest lag on a tie. ``CLEAR`` and a core reset mark the peaks as not valid. After a core reset the banks are cleared automatically before the engine takes a command.
+The peak of a pair (i, j) is the largest ``S_ij[l]`` over l after the search, with the lowest lag on a tie. ``CLEAR``, a core reset and the start of a ``SEARCH`` mark the peaks as not valid, and a search that had a captured block marks them valid when it ends. After a core reset the banks are cleared automatically before the engine takes a command.
 
 Resets
 ------
@@ -338,4 +338,4 @@ Each reset port is asynchronous. Both its edges pass a two-stage synchronizer in
      - the control bits of both pass-through stages
      - ``acq_out_ctrl`` 0
 
-A reset takes effect at the ports within six rising edges of its clock after its port falls, and the logic leaves reset between the fourth and sixth rising edge after its port rises. The far side of an elastic buffer and of the configuration and status crossings follows three or four edges of its own clock later. An elastic buffer is cleared whole by either of its two resets. When either reset of a lane ends, the lane's configuration is sent to it again from the core side. After a lane reset the lane runs on reset values until that transfer completes. After a core reset alone the core copy holds reset values, and the lane keeps its previous values until the transfer of the reset values completes. After a core reset the command decoder drops beats up to and including the next beat with ``s_axis_tlast``, so the host sends the null packet first. A result packet cut by a core reset is not finished. A change between ``func`` and ``shift`` is made with every reset asserted.
+A reset takes effect at the ports within six rising edges of its clock after its port falls, and the logic leaves reset between the fourth and sixth rising edge after its port rises. The far side of an elastic buffer and of the configuration and status crossings follows three or four edges of its own clock later. An elastic buffer is cleared whole by either of its two resets. When either reset of a lane ends, the lane's configuration is sent to it again from the core side. After a lane reset the lane runs on reset values until that transfer completes. After a core reset alone the core copy holds reset values, and the lane keeps its previous values until the transfer of the reset values completes. After a core reset the command decoder drops beats up to and including the next beat with ``s_axis_tlast``, so the host sends the null packet first. A result packet cut by a core reset is not finished. A core reset zeroes block valid, peaks valid, the search count and the lane invalid and bank overflow flags. A change between ``func`` and ``shift`` is made with every reset asserted.

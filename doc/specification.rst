@@ -208,7 +208,7 @@ Partition ports are budgeted against the clock at the partition pin, and the ins
    * - ``lane_data``, ``lane_valid``
      - lane_clk
      - 650 ps
-     - input 350 ps plus the strip's data-minus-clock buffer delay, from the ``lane_clk`` pin with no reference register (the top port budget)
+     - input 350 ps plus the strip's data-minus-clock buffer delay, taken as 0, from the ``lane_clk`` pin with no reference register (the top port budget). The top's sign-off times the sample ports through the strip
 
 Minimum delays are 0 on every partition port, so each level closes its own hold.
 
@@ -249,7 +249,7 @@ Every top port is driven by a BUFx4 and loaded with 4 fF. The budgets count from
 Sample ports
 ~~~~~~~~~~~~
 
-Each digitizer slice forwards ``lane_clkN`` with its samples, so the samples change with the clock edge at the port and not with the clock at the registers. ``lane_dataN`` and ``lane_validN`` are therefore timed against ``lane_clkN`` at its pin. Hold at FF then counts the whole insertion of the lane tree up to the sample register. Timed against the mean arrival at the registers, the same check would pass by about that insertion and hide a real failure. The sample registers are clocked early from a short branch near the root of the lane tree, which keeps the hold repair on the 129 sample inputs small. Setup keeps 1,000 − 350 − 30 = 620 ps for wire and setup even with no insertion at all, so the early branch costs nothing there.
+Each digitizer slice forwards ``lane_clkN`` with its samples, so the samples change with the clock edge at the port and not with the clock at the registers. ``lane_dataN`` and ``lane_validN`` are therefore timed against ``lane_clkN`` at its pin. Hold at FF then counts the whole insertion of the lane tree up to the sample register. Timed against the mean arrival at the registers, the same check would pass by about that insertion and hide a real failure. The sample registers have no early branch and no scheduled offset. Hold at FF on the 129 sample inputs is met by a chain of buffers that hold repair puts ahead of each sample register: about 15 BUFx2 and 160 ps at FF, on a miss of up to 170.4 ps before repair on the partition's first route (record saloum_lane_route). The signed-off partition meets hold with +5.7 ps at its worst endpoint (record saloum_lane_signoff_8), which does not report the sample inputs apart. Setup keeps 1,000 − 350 − 30 = 620 ps for the data path and setup even with no insertion at all.
 
 SRAM paths
 ~~~~~~~~~~
@@ -329,7 +329,7 @@ The resets are ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n7`` and ``acq_rst_
 Reset timing
 ~~~~~~~~~~~~
 
-A reset port is sampled by the first synchronizer stage at each rising edge, and the second stage follows one edge later. A change at the port is therefore seen at the output of the synchronizer after the second edge, or after the third when the first stage resolves late. ``core_rst_n`` and ``acq_rst_n`` then pass two registers at both levels. For a partition these are a register in the spine of its band, which drives the partition pin, and a register inside the partition. The logic of the top passes two registers beside the clock root. A lane reset passes one register inside its partition. A register takes or leaves the reset at the next edge after that.
+A reset port is sampled by the first synchronizer stage at each rising edge, and the second stage follows one edge later. A change at the port is therefore seen at the output of the synchronizer after the second edge, or after the third when the first stage resolves late. ``core_rst_n`` and ``acq_rst_n`` then pass two registers at both levels. Synthesis merges the eight band registers of each reset, which share their input, into one: a single register after the synchronizer drives the reset pins of all eight partitions and the top's second register. For a partition the two registers are that one and a register inside the partition, and for the logic of the top that one and the top's second register. A lane reset passes one register inside its partition. A register takes or leaves the reset at the next edge after that.
 
 .. list-table::
    :header-rows: 1
@@ -706,8 +706,8 @@ Candidates
      - early or up to 30 ps late
      - balances the stages of the loop, whose latency is fixed
    * - sample registers (L1)
-     - early
-     - limits the hold repair on the sample ports, which are timed against the forwarded clock at its pin
+     - none
+     - not scheduled; hold on the sample ports, which are timed against the forwarded clock at its pin, is met by a chain of buffers ahead of each sample register (section Sample ports)
 
 The path of the phase register back to itself cannot use an offset, because the same offset applies at both ends. It must close on its own.
 
