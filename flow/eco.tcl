@@ -765,8 +765,14 @@ if {$role eq "repair"} {
 
   est::set_parasitics_src detailed_routing
   if {$mode eq "func" && !$hold_only} {
-    # setup keeps 5 ps, since the nets that repair touches come out of detailed routing a little off this estimate
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+    # setup keeps 5 ps, since the nets that repair touches come out of detailed routing a little off this estimate.
+    # Buffer removal is left out: it rebuilds the driver's net from its global route, and on the clean build's top it
+    # stopped the session with RSZ-0074 at g_slice[5].u_cov_bank/_1165_/Y: the database's guides of that net cover its
+    # driver and both loads, but the resizer found no segment of its route in memory (its debug print lists the three
+    # pins and no segment) and so reached only the load in the driver's own cell. The same stop came with the level
+    # routed globally again in the session and with placement estimates. Without buffer removal the round on that
+    # database took setup from -8.1 to +5.0 ps by resizing 8 cells
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   }
   repair_hold $hold_margin $hold_buffer_percent [list legalize $before]
   mend_hold
