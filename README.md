@@ -77,7 +77,7 @@ The RTL was frozen at commit ec438e8. One change followed, fe1e2f1, which feeds 
 
 Closed: full-size RTL of both levels, the reference model and the top-level testbench (twelve sign-off runs and the bank-limit test, all passing), constraints of both levels and modes, the outline of both levels from the routed areas, the west port strip, the top's grid clear of the partition pin edges with a supply pin on every M7 strap, the planned clock trunks of the top, routing, GDS and views of both levels, the flat clock tree check, the reset crossings, the SRAM slack check, scan entry from func under reset on the partition netlist, the ECO stage as a scripted make target (each repair round routed before the next, slow clock leaves split, nets named like instances renamed), the partition: signed off with every own check passing (record saloum_lane_signoff_5), and at the top, on its build of record saloum_top_8: setup and hold in both modes at every corner, IR drop on both nets, clocks, LVS, DRC, routing and power in its sign-off run, the partition views with min and shift models, the `scan_clk` twin of the partition trunk, and the top's clock tree, flat clock tree, SRAM slack, utilization, hold-buffer, SLVT, floorplan, scan shift and reset checks.
 
-Open, each in `signoff/pending` with its figure and cause: the two router markers of the top's late route (`route_markers`, record saloum_top_10), M6 shorts that the router places at `u_lane3`'s `dump_data[8]` pin on its east edge and names `lag_data[89]` against the partition and against `dump_data[104]`, which a second route in the same session left again. In the routed database the top net `lag_data[89]` reaches only `u_lane4` to `u_lane6`, and none of its wires overlaps the markers (its M7 trunk starts about 1 um above them), and the only top wire on that M6 track there is `dump_data[104]`'s own, which ends on its pin; in the GDS no M6 shape of another net lies there (record saloum_top_11). Sign-off's lvs and drc pass on that GDS, but lvs traces the top's metal only to the partitions' pins and drc runs on a sample of windows, so the row stays open. Found and mended at commit 0bd6eaa: the GDS of both levels carried the pins on the pin purpose (datatype 251) alone, so the partitions' wires and the top's met at 4,376 of 4,520 partition pins only through that marker shape, which no mask takes; `flow/gds.py` now draws every pin on its metal, and `scripts/check_pin_metal.py` holds it (records saloum_lane_signoff_8 and saloum_top_11). Closed since record saloum_top_9, on the build with the late stages (record saloum_top_10), by its whole sign-off run and the own checks: the slew of `u_lane0/cfg_data[19]` (346.9 ps there; now behind a repeater, and sign-off's electrical check passes every slew item), and flat timing (-1.9 ps at FF in func there; now +2.8 ps at FF in both modes, after the late stage's buffers on the 14 partition-edge hold paths under 11 ps). The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. DRT-1231 stops the incremental route of every top ECO round, which is then routed in full (about 55 to 100 minutes a round; record saloum_top_9: three more rounds, each stopped at a register that the round had not touched). On a routed database read back in a new session, the router counts hundreds of spacing markers of its own on wires that nothing touched (227 to 783 in its first iteration, with its pin access computed again or read from the database) and stops with DRT-1231 within three iterations, while a second route in the session that routed the level counts only a few, on the nets that it routes again (record saloum_top_10); the cause is not found. Inside the ECO, the hold buffers of each round keep their output nets' names equal to their own, so the extractions after the first round read 71 such nets as instance pins and time them without their wires (record saloum_top_9); the late stage renames them (88 nets) before its extraction, as `finish` does before the final one. The hold repair loop legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit, so release 1.0 waits. The clean build of commit c578f08 on a new machine gave the partition again byte for byte (`eco.odb` and `final.odb` sha256 742bdba8..., within an hour) and routed the top to 0 markers, and then stopped in the top's ECO (`eco_func`): `repair_timing -setup` ended with RSZ-0074 when buffer removal rebuilt a net (`g_slice[5].u_cov_bank/_0674_`) from a global route in which the resizer found no segment. Commit df7d790 leaves buffer removal out of that repair; on the same database the repair session then ran to its end (setup from -8.1 to +5.0 ps on estimates, 8 cells resized). The build goes on from the ECO's first round, since its script changed.
+Open, each in `signoff/pending` with its figure and cause: the two router markers of the top's late route (`route_markers`, record saloum_top_10), M6 shorts that the router places at `u_lane3`'s `dump_data[8]` pin on its east edge and names `lag_data[89]` against the partition and against `dump_data[104]`, which a second route in the same session left again. In the routed database the top net `lag_data[89]` reaches only `u_lane4` to `u_lane6`, and none of its wires overlaps the markers (its M7 trunk starts about 1 um above them), and the only top wire on that M6 track there is `dump_data[104]`'s own, which ends on its pin; in the GDS no M6 shape of another net lies there (record saloum_top_11). Sign-off's lvs and drc pass on that GDS, but lvs traces the top's metal only to the partitions' pins and drc runs on a sample of windows, so the row stays open. Found and mended at commit 0bd6eaa: the GDS of both levels carried the pins on the pin purpose (datatype 251) alone, so the partitions' wires and the top's met at 4,376 of 4,520 partition pins only through that marker shape, which no mask takes; `flow/gds.py` now draws every pin on its metal, and `scripts/check_pin_metal.py` holds it (records saloum_lane_signoff_8 and saloum_top_11). Closed since record saloum_top_9, on the build with the late stages (record saloum_top_10), by its whole sign-off run and the own checks: the slew of `u_lane0/cfg_data[19]` (346.9 ps there; now behind a repeater, and sign-off's electrical check passes every slew item), and flat timing (-1.9 ps at FF in func there; now +2.8 ps at FF in both modes, after the late stage's buffers on the 14 partition-edge hold paths under 11 ps). The plus and minus 3 ns drift of the plan review (`drift_review`) is a listed miss. DRT-1231 stops the incremental route of every top ECO round, which is then routed in full (about 55 to 100 minutes a round; record saloum_top_9: three more rounds, each stopped at a register that the round had not touched). On a routed database read back in a new session, the router counts hundreds of spacing markers of its own on wires that nothing touched (227 to 783 in its first iteration, with its pin access computed again or read from the database) and stops with DRT-1231 within three iterations, while a second route in the session that routed the level counts only a few, on the nets that it routes again (record saloum_top_10); the cause is not found. Inside the ECO, the hold buffers of each round keep their output nets' names equal to their own, so the extractions after the first round read 71 such nets as instance pins and time them without their wires (record saloum_top_9); the late stage renames them (88 nets) before its extraction, as `finish` does before the final one. The hold repair loop legalizes each pass, but the slack that it reads after legalization is still on the estimate of before for the moved cells: at the top's clock stage the loop read +6.0 ps and the stage's fresh estimate −10.9 ps at FF, which later stages repair. No `make signoff` has yet run uninterrupted from a clean build folder at one commit, so release 1.0 waits. The clean build of commit c578f08 on a new machine gave the partition again byte for byte (`eco.odb` and `final.odb` sha256 742bdba8..., within an hour) and routed the top to 0 markers, and then stopped in the top's ECO (`eco_func`): `repair_timing -setup` ended with RSZ-0074 when buffer removal rebuilt a net (`g_slice[5].u_cov_bank/_0674_`) from a global route in which the resizer found no segment. Commit df7d790 leaves buffer removal out of that repair; on the same database the repair session then ran to its end (setup from -8.1 to +5.0 ps on estimates, 8 cells resized), and the partition's ECO gave the same database again. The top's build goes on from the ECO's first round, since its script changed.
 
 ## Sign-off history
 
